@@ -349,8 +349,9 @@ Register transfers across a reset
        the reset is served once after it, on the reset register values, and
        acknowledged. An access already performed is not repeated.
    * - ``cfg_rst_n`` during a transfer
-     - The transfer is lost. ``cfg_ack`` is low after the second
-       ``cfg_clk`` edge at which the reset is sampled. A write may or may not have taken effect, and the host must
+     - The transfer is lost. If ``cfg_rst_n`` is first sampled low at
+       ``cfg_clk`` edge ``e``, ``cfg_ack`` is low after edge ``e + 2``. A
+       write may or may not have taken effect, and the host must
        write again. After the reset, a new request is accepted once the
        synchronized acknowledge is low.
    * - both together

@@ -280,8 +280,9 @@ line is exactly 256 groups, and the swath exactly ``LINES`` lines. A
 ``pix_sol`` on any other group, or a line's first group without it, sets a
 sticky error bit, and the group is still taken in its counted place.
 
-When the last group of the last line has been accepted, the hardware clears
-the run bit, ``pix_ready`` falls, and the window is flushed with ``D`` padding
+When the last group of the last line has been accepted, ``pix_ready``
+falls. The hardware clears the run bit as that group enters the window, one
+enabled edge after the transfer, and the window is flushed with ``D`` padding
 groups so that the last groups are evaluated. Padding groups are never
 output. The block stays busy until the last result group has left the output
 register.
