@@ -1,0 +1,91 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+BUILD_DIR ?= build/boundary_handler
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS unless make is given it
+# on the command line, as the synth rule does.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+STAMPS = $(BUILD_DIR)/stamps
+TOOLS := $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(DONT_USE_CELLS) RTL_DIR=$(RTL_DIR) $(TOOLS)
+
+export BUILD_DIR NUM_CORES FLOW_HOME DONT_USE_CELLS
+
+.PHONY: all synth floorplan place check-floorplan image clean FORCE
+all: place
+
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only when the
+# hash changes, so a fresh checkout with new file dates rebuilds nothing.
+define stamp
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(SETTINGS)'; cat $(2); } > $$@.in
+	@sha256sum < $$@.in > $$@.new && rm $$@.in
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk constraints/func.sdc))
+$(eval $(call stamp,floorplan,flow/common.tcl flow/floorplan.tcl))
+$(eval $(call stamp,pins,flow/common.tcl flow/pins.tcl))
+$(eval $(call stamp,obstructions,flow/common.tcl flow/obstructions.tcl))
+$(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl))
+$(eval $(call stamp,scan_swap,flow/common.tcl flow/scan_swap.tcl))
+$(eval $(call stamp,place,flow/common.tcl flow/place.tcl constraints/func.sdc))
+$(eval $(call stamp,scan_stitch,flow/common.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,detail_place,flow/common.tcl flow/detail_place.tcl))
+$(eval $(call stamp,report,flow/common.tcl flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc))
+
+synth: $(BUILD_DIR)/1_synth.odb
+
+$(BUILD_DIR)/1_synth.odb: $(STAMPS)/synth.hash
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+		RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) \
+		"DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+		WORK_HOME=$(abspath $(SYNTH_DIR)) RESULTS_DIR=$(abspath $(SYNTH_DIR)) \
+		LOG_DIR=$(abspath $(SYNTH_DIR)) REPORTS_DIR=$(abspath $(SYNTH_DIR)) \
+		OBJECTS_DIR=$(abspath $(SYNTH_DIR)) synth
+	cp $(SYNTH_DIR)/1_synth.odb $@
+
+# openroad stages: each reads the previous database and writes its own
+define stage
+$(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(3).odb $(STAMPS)/$(1).hash
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl \
+		-log $(BUILD_DIR)/$(2).log
+endef
+
+$(eval $(call stage,floorplan,2_1_floorplan,1_synth))
+$(eval $(call stage,pins,2_2_pins,2_1_floorplan))
+$(eval $(call stage,obstructions,2_3_obstructions,2_2_pins))
+$(eval $(call stage,pdn,2_4_pdn,2_3_obstructions))
+$(eval $(call stage,scan_swap,2_5_scan_swap,2_4_pdn))
+$(eval $(call stage,place,3_1_place,2_5_scan_swap))
+$(eval $(call stage,scan_stitch,3_2_scan_stitch,3_1_place))
+$(eval $(call stage,detail_place,3_3_detail_place,3_2_scan_stitch))
+
+floorplan: $(BUILD_DIR)/2_5_scan_swap.odb
+
+$(BUILD_DIR)/3_timing_%.rpt: $(BUILD_DIR)/3_3_detail_place.odb $(STAMPS)/report.hash
+	MODE=$* $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/report_timing.tcl \
+		-log $(BUILD_DIR)/3_timing_$*.log
+
+place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
+
+check-floorplan: place
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
+		$(BUILD_DIR)
+
+# picture of the placed design for the run records
+image: $(BUILD_DIR)/3_3_detail_place.odb
+	$(OPENROAD) -exit -no_init flow/image.tcl -log $(BUILD_DIR)/image.log
+	IMAGE=runs/placed.png klayout -zz -r flow/image.py
+
+clean:
+	rm -rf $(BUILD_DIR)

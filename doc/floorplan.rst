@@ -1,0 +1,203 @@
+Floorplan and clocking
+----------------------
+
+The block is a flat ASAP7 macro with four SRAMs standing on its south edge
+in two face-to-face pairs. The pixel and reference inputs enter on the west
+edge, the results leave on the east edge, and the clocks, resets, register
+port and scan ports sit on the north edge. Every figure in this section
+comes from run place-2 of the run table unless another run is named.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized from the synthesized netlist for a starting utilization of
+48%, counted as standard cells plus SRAMs over the core area. The die is held
+at 3:2 and the core is the die less a margin of four rows (1.08 um) on every
+side. With a cell area A\ :sub:`c`, an SRAM area A\ :sub:`s` and a margin m,
+the die height is
+
+.. math::
+
+   H = \frac{5m + \sqrt{m^2 + 6 (A_c + A_s) / 0.48}}{3}
+
+and the die width is 1.5 H. The core height is then rounded to whole rows
+(0.27 um) and the core width to whole sites (0.054 um).
+
+========================================  ====================
+Item                                      Value
+========================================  ====================
+Synthesized cells (without SRAMs)         41,569
+Synthesized cell area                     5,525 um\ :sup:`2`
+SRAM area (4 x 16.72 x 84.0 um)           5,618 um\ :sup:`2`
+Core                                      187.00 x 123.93 um
+Die                                       189.16 x 126.09 um
+Utilization at the floorplan              48.1%
+Cells after detailed placement            40,819
+Cell area after detailed placement        6,167 um\ :sup:`2`
+Utilization after detailed placement      50.9%
+========================================  ====================
+
+Utilization rises after the floorplan because every flip-flop becomes a
+scan cell and repair adds buffers, although synthesis buffers are removed
+first. Tap cells add another 0.5 points.
+
+SRAM places
+~~~~~~~~~~~
+
+The fakeram_256x128 has all its signal pins on its west edge in M4. Each pair
+faces its pins into a 20 um channel, so the west SRAM of a pair is mirrored
+(MY) and the east one is unrotated (R0). The reference pair stands west of
+the core centre, next to the reference inputs, and the map pair east of it,
+next to the reference select and output registers. The two pairs are 20 um
+apart, which leaves strips of equal width (30.06 um) at the west and east
+core edges. The SRAMs are placed flush with the south core edge. Their pins
+are snapped to the M4 tracks, which lifts them 0.024 um above the edge.
+
+===========  ====  ===========  ======================  =========
+Instance     Use   Orientation  Lower left corner (um)  Pins face
+===========  ====  ===========  ======================  =========
+u_ref0       ref   MY           31.141, 1.104           east
+u_ref1       ref   R0           67.861, 1.104           west
+u_map0       map   MY           104.581, 1.104          east
+u_map1       map   R0           141.301, 1.104          west
+===========  ====  ===========  ======================  =========
+
+Rows are cut 2 um clear of every SRAM, which leaves 16 um of rows in each
+channel for the wrapper logic, the word hold registers and the hold buffers
+that the SRAM inputs need at the fast corner. The placement of run place-2
+fills both channels and the gap between the pairs with registers and logic
+down to the south edge. Global routing of the same database found no
+overflow at the channel mouths, so the channels carry no placement blockage.
+
+Pins
+~~~~
+
+Pins are placed by script in the order given below, spread evenly over the
+middle 90% of their edge. The pitch is a whole number of M4 tracks (0.048
+um). West and east pins alternate between M4 and M6, so each layer sees
+twice the pitch in the table. Buses run from bit 0 upwards, south to north on
+the west and east edges and west to east on the north edge.
+
+=====  ======  ====  =========  ===================================================
+Edge   Layers  Pins  Pitch      Order
+=====  ======  ====  =========  ===================================================
+West   M4, M6  261   0.432 um   ``ref_valid``, ``ref_ready``, ``ref_data``,
+                                ``pix_sol``, ``pix_valid``, ``pix_ready``,
+                                ``pix_data``
+East   M4, M6  354   0.288 um   ``out_data`` lanes 0 to 7, ``out_valid``,
+                                ``out_ready``, ``out_data`` lanes 8 to 15
+North  M5      102   1.632 um   ``cfg_rdata``, ``cfg_ack``, ``cfg_req``,
+                                ``cfg_write``, ``cfg_addr``, ``cfg_rst_n``,
+                                ``cfg_clk``, ``clk``, ``rst_n``, ``scan_en``,
+                                ``cfg_wdata``, ``scan_in``, ``scan_out``
+=====  ======  ====  =========  ===================================================
+
+The reference inputs take the south half of the west edge because the
+reference buffers stand in the south. ``clk`` falls at the centre of the
+north edge and ``out_ready`` at the centre of the east edge, between the
+result lanes that it stops.
+
+Routing layers and M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, with M1 used for cell pins only, and clocks
+on M4 to M7. The top level routes the neighbouring channels' result buses
+over the block on M7. Routing obstructions of 8 M7 tracks in every 24 are
+placed over the full die height, starting at the first M7 track. A band is
+0.48 um wide and the bands repeat every 1.536 um. Run place-2 has 123 bands
+over 984 of the 2,956 M7 tracks (33.3%). The obstructions are part of the
+database and therefore of the abstract LEF.
+
+Power grid
+~~~~~~~~~~
+
+The supplies are VDD and VSS, with the block pins on the M9 straps.
+
+=====  ==========  ========  ===========  ===========================================
+Layer  Direction   Width     Pitch        Use
+=====  ==========  ========  ===========  ===========================================
+M1     vertical    0.018 um  0.54 um      rails under the rows
+M2     horizontal  0.018 um  0.54 um      rails under the rows
+M5     vertical    0.12 um   5.4 um       straps, also across every SRAM
+M6     horizontal  0.288 um  5.4 um       straps
+M7     vertical    0.544 um  12.288 um    steps from M6 up to M8 only
+M8     horizontal  1.6 um    10.8 um      mesh
+M9     vertical    1.6 um    12.288 um    mesh and block pins
+=====  ==========  ========  ===========  ===========================================
+
+The SRAM supply pins are M4 rails across the full macro width. The M5 straps
+cross each SRAM and are joined to those rails by V4 vias, with a 2 um halo
+around the macro. The M7 straps stand in the gaps between the reserved
+bands, with VDD in one gap and VSS in the next, so no supply wire lies in a
+reserved band. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays
+0.114 um, because the default arrays of the grid generator break the cut
+spacing rules of the DRC deck. The platform gives M8 and M9 no resistance,
+so any drop analysis in the flow must first give them the extraction rules'
+values (8.4e-3 for M8 and 8.9e-3 for M9) with ``set_layer_rc``.
+
+Static IR drop has not been analysed yet. It is judged after routing, with 6
+mW for each SRAM, against the specification's 3% per rail.
+
+Scan chains
+~~~~~~~~~~~
+
+After the floorplan every flip-flop is replaced by the SDFH scan cell of the
+same drive and threshold voltage. SDFH has only the inverted output QN, like
+the DFFHQN that synthesis maps to, so the functional netlist keeps its
+polarity while the scan path inverts at every flip-flop. After global
+placement the flip-flops are stitched by location into nine chains, each
+with an input and an output buffer at its ports.
+
+=======  ========  =========  ================
+Chains   Clock     Registers  Ports
+=======  ========  =========  ================
+0 to 7   clk       1,153 to   ``scan_in[0:7]``,
+                   1,166      ``scan_out[0:7]``
+8        cfg_clk   76         ``scan_in[8]``,
+                              ``scan_out[8]``
+=======  ========  =========  ================
+
+The ``clk`` registers are split into eight strips of equal count from west to
+east. Each chain runs down the west half of its strip and back up the east
+half, so both of its ends lie near the north edge. A register whose output
+feeds only the data input of one other register (a synchronizer stage) is
+followed in its chain by that register, so a synchronizer stage drives
+nothing but its next stage and no chain ends on one.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the centre of the north edge and clocks 9,274 registers,
+the four SRAMs and 84 clock gates (``clock_gate``, ICGx1), each of which
+drives one gated cluster. ``cfg_clk`` clocks the 76 registers of the
+register port. Both clocks are ideal up to placement.
+
+The clock tree is not built yet. It is planned with the wire resistance of
+M5 (about 19 ohm/um) in place of the platform's estimate, and with the clock
+gates as the roots of their clusters. The SRAM clock pins are to be taken
+off the tree builder's macro tree and joined to the register tree after it
+is built, so that the SRAMs are clocked with the registers that they talk
+to. The port budgets count from the mean clock arrival at the registers, so
+the SDC must be read again once the tree is built and before timing repair.
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+Timing after detailed placement is taken at SS (0.63 V, 100 C) with ideal
+clocks, placement parasitics and both modes' constraints. The worst ``clk``
+path runs from the map read select (``u_map_buffer.pipe_from_odd``) through
+the reference select to ``u_reference_select`` lane 0.
+
+=====================  ============  ============
+Figure                 func          shift
+=====================  ============  ============
+Setup WNS              +172.8 ps     +684.5 ps
+Setup TNS              0             0
+Hold WNS               +7.6 ps       +8.9 ps
+=====================  ============  ============
+
+A global route of the same database (platform layer adjustment of 0.25) had
+no overflow, 361,684 um of wire and a setup WNS of +136.8 ps with global
+routing parasitics. The shift figures leave out the registers behind the
+clock gates, because OpenSTA passes no clock edge through an ICG whose test
+enable is held at 1. The sign-off timing check times them.
