@@ -402,7 +402,12 @@ by ``enable_q``, so a stall can never stop the write that the pipeline waits
 for. Each buffer has a full flag, set when its 256th group is written and
 cleared when the reader leaves its group 255. A reference input FIFO of four
 groups lets the stream run on while the reader has not yet released the
-buffer, so a stream at one group a cycle loses no cycle at a swap. The
-loader stops after ``LINES`` lines.
+buffer. The loader's write register holds group 0 of the next line until the
+buffer is released and writes it in the next cycle, and the reference
+condition lets group 0 through when group 255 of its buffer is written in the
+cycle before the read. A buffer is therefore refilled in exactly the 256
+cycles in which the other one is read, so a stream at one group a cycle loses
+no cycle at a swap, and a single-port SRAM is never read and written in one
+cycle. The loader stops after ``LINES`` lines.
 
 .. include:: floorplan.rst

@@ -14,4 +14,33 @@ puts $summary
 set channel [open $report a]
 puts $channel "\n$summary"
 close $channel
-check_setup -verbose >> $report
+# the flow stops on an unconstrained endpoint, an unclocked register or a loop
+sta::redirect_string_begin
+check_setup -verbose
+set problems [string trim [sta::redirect_string_end]]
+set channel [open $report a]
+puts $channel $problems
+close $channel
+
+# In shift, OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every
+# gated register shows as unconstrained here. Sign-off times them, and its early run
+# judges this mode.
+if {$mode eq "func"} {
+    # An asynchronous reset has no input delay and is bounded by set_max_delay instead, which
+    # check_setup does not count. Such a port or pin passes only if a max_delay path reaches it.
+    set unbounded {}
+    foreach line [split $problems "\n"] {
+        if {[regexp {^Warning} $line]} continue
+        set name [string trim $line]
+        sta::redirect_string_begin
+        if {[llength [get_ports -quiet $name]]} {
+            report_checks -from [get_ports $name] -path_delay max
+        } else {
+            report_checks -to [get_pins $name] -path_delay max
+        }
+        if {![regexp {max_delay} [sta::redirect_string_end]]} { lappend unbounded $name }
+    }
+    if {[llength $unbounded] || ![regexp {^(Warning[^\n]*\n?(\s+\S+\n?)*)*$} $problems]} {
+        error "report_timing: check_setup in $mode\n$problems"
+    }
+}

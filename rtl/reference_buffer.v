@@ -68,8 +68,7 @@ module reference_buffer #(
     reg [7:0] load_group;
     reg load_odd;
     wire [BITS*DEPTH-1:0] entries;
-
-    wire pop = (count != 3'd0) & ~full[load_odd];
+    wire pop;
 
     genvar slot;
     generate
@@ -115,11 +114,18 @@ module reference_buffer #(
     end
 
     // write register in front of the macros, clocked by the loader alone
+    // it holds the next line's group 0 while the buffer is still being read, so the
+    // write lands in the first cycle after the reader's last read of that buffer
     wire write_clk;
     reg write_valid;
     reg [BITS-1:0] write_data;
     reg [7:0] write_group;
+    reg write_last;
     reg write_odd;
+
+    wire write_now = write_valid & ~full[write_odd];
+
+    assign pop = (count != 3'd0) & (~write_valid | write_now);
 
     clock_gate u_write_gate (
         .clk     (clk),
@@ -133,19 +139,20 @@ module reference_buffer #(
     always @(posedge write_clk) begin
         write_data <= entries[BITS*read_pointer +: BITS];
         write_group <= load_group;
+        write_last <= load_group == 8'd255;
         write_odd <= load_odd;
     end
 
     always @(posedge clk) begin
-        if (reset | abort)
+        if (reset | abort | start)
             write_valid <= 1'b0;
         else
-            write_valid <= pop;
+            write_valid <= pop | (write_valid & ~write_now);
     end
 
     // a buffer is full from its last write until the reader leaves its group 255
     wire read_enable = enable_memory & valid & ~reset & ~abort;
-    wire [1:0] filled = {write_valid & write_odd, write_valid & ~write_odd} & {2{write_group == 8'd255}};
+    wire [1:0] filled = {write_now & write_odd, write_now & ~write_odd} & {2{write_last}};
     wire [1:0] released = {read_enable & odd, read_enable & ~odd} & {2{group == 8'd255}};
 
     always @(posedge clk) begin
@@ -157,13 +164,16 @@ module reference_buffer #(
 
     // the pipeline waits while group 0 of a line is at, or about to enter, the read stage
     // and its line is not complete
-    wire waiting_now = valid & (group == 8'd0) & ~full[odd];
-    wire waiting_next = next_valid & next_line_start & ~full[next_odd];
+    // a buffer whose group 255 is written in this cycle counts as complete, because the
+    // earliest read that the hold lets through is in the next cycle
+    wire [1:0] complete = full | filled;
+    wire waiting_now = valid & (group == 8'd0) & ~complete[odd];
+    wire waiting_next = next_valid & next_line_start & ~complete[next_odd];
 
     assign hold_request = waiting_now | waiting_next;
 
     // macro pins
-    wire [1:0] writing = {write_valid & write_odd, write_valid & ~write_odd};
+    wire [1:0] writing = {write_now & write_odd, write_now & ~write_odd};
     wire [1:0] reading = {read_enable & odd, read_enable & ~odd};
 
     assign sram_ce = writing | reading;
