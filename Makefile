@@ -17,7 +17,7 @@ SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(DONT_U
 
 export BUILD_DIR NUM_CORES FLOW_HOME DONT_USE_CELLS
 
-.PHONY: all synth floorplan place check-floorplan image clean FORCE
+.PHONY: all synth floorplan place check-floorplan image function early lanes12 ci clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when the
@@ -86,6 +86,39 @@ check-floorplan: place
 image: $(BUILD_DIR)/3_3_detail_place.odb
 	$(OPENROAD) -exit -no_init flow/image.tcl -log $(BUILD_DIR)/image.log
 	IMAGE=runs/placed.png klayout -zz -r flow/image.py
+
+# sign-off groups that need only the sources
+SIGNOFF = signoff run signoff/boundary_handler.toml
+SIGNOFF_CORES ?= 4
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# constraints and taps on the placed database
+early: $(BUILD_DIR)/3_3_detail_place.odb
+	$(SIGNOFF) --early $(BUILD_DIR)/3_3_detail_place.odb
+
+lanes12:
+	sh tests/lanes12.sh build/lanes12
+
+# The function checks and the 12-lane bench run beside the flow. Each step's verdict is
+# kept, so that one failure does not hide another.
+CI_STEPS = function lanes12 check-floorplan early
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/*.rc
+	@( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.rc ) & \
+	( $(MAKE) --no-print-directory lanes12 > build/ci/lanes12.log 2>&1; echo $$? > build/ci/lanes12.rc ) & \
+	( $(MAKE) --no-print-directory check-floorplan > build/ci/check-floorplan.log 2>&1; echo $$? > build/ci/check-floorplan.rc; \
+	  $(MAKE) --no-print-directory early > build/ci/early.log 2>&1; echo $$? > build/ci/early.rc ) & \
+	wait
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "==== $$step"; tail -25 build/ci/$$step.log; \
+		if [ "$$(cat build/ci/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); echo "step $$step: pass"; \
+		else failed=$$((failed+1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD_DIR)
