@@ -221,10 +221,21 @@ def check_chains(block):
                 seen.add(inst.getName())
                 links.append(inst)
                 net = inst.findITerm("QN").getNet()
-            elif not scan and len(buffers) == 1 and net.getName() != port.getNet().getName() or \
-                    not links and len(buffers) == 1:
-                out = [iterm for iterm in buffers[0].getInst().getITerms() if iterm.isOutputSignal()]
-                net = out[0].getNet()
+            elif not scan and buffers:
+                # the chain goes on through a buffer towards the next cell or the port, and the
+                # last register's output may also feed a functional buffer
+                ahead = []
+                for buffer in buffers:
+                    out = [iterm for iterm in buffer.getInst().getITerms() if iterm.isOutputSignal()]
+                    following = out[0].getNet()
+                    onward = [iterm for iterm in following.getITerms()
+                              if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI"]
+                    if following.getBTerms() or onward or not links:
+                        ahead.append(following)
+                if len(ahead) != 1:
+                    problem = f"chain breaks at net {net.getName()}"
+                    break
+                net = ahead[0]
                 if net.getBTerms():
                     break
             else:
