@@ -2,3 +2,4 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utili
 place-1,detail_place,120.0,0.0,8.9,0 (global route probe),not routed,6190,50.7
 place-2,detail_place,172.8,0.0,7.6,0 (global route probe),not routed,6167,50.9
 place-3,detail_place,101.5,0.0,9.0,global route not run,not routed,6194,50.8
+place-4,detail_place,89.6,0.0,7.1,global route not run,not routed,6182,51.5

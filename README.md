@@ -1,0 +1,77 @@
+# Tavuak-EBH boundary handler
+
+The boundary handler is the array-edge stage of a wafer-inspection image
+processor. It takes one 4,096-pixel segment of a TDI sensor line, 16 pixels a
+cycle at 1.0 GHz, tracks the cell-to-cell periodicity along the line, and
+gives every pixel a two-sided, one-sided or die-to-die reference for the
+defect detector. It is one flat ASAP7 macro, `boundary_handler`, with about
+41,700 cells and four 256 x 128 SRAMs (two boundary maps and two reference
+buffers).
+
+![placed layout, run place-2](runs/placed.png)
+
+The specification is `doc/spec.rst` with its floorplan and clocking, the
+ports and registers are in `doc/interface.rst`, and the review findings and
+the tests that cover them are in `doc/design_review.rst`.
+
+**Status: not signed off.** The design is placed, with no clock tree,
+routing or GDS yet. One level is hardened, so its timing is flat.
+
+## Targets and results
+
+Figures come from commit 23622a0 unless marked. Placed timing is at SS
+(0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 30 ps of
+uncertainty, ideal clocks and placement parasitics. It rests on the
+typical-only SRAM Liberty view with a 10% derate, so every slack is an
+estimate.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS | setup WNS +89.6 ps, TNS 0 (placed) | place-4 |
+| hold | SS and FF | +7.1 ps at SS (placed, ideal clocks); FF not run | place-4 |
+| shift mode | 100 MHz | setup WNS +723.8 ps (placed) | place-4 |
+| throughput | 256 cycles a line | 256 | bench `workload` |
+| stall response | at most 3 groups | 3 | bench `workload` |
+| cells | about 48,000 | 41,683 synthesized at LANES = 16 | place-4 |
+| outline | 3:2, 48% start | 187.00 x 123.93 um core, 48.1% at floorplan | place-4 |
+| SRAMs, pins, M7 reservation, chains | plan | 51 of 51 floorplan items pass | place-4 |
+| SLVT share | at most 32% | 7.5% of placed cells | place-4 |
+| static IR drop | 3% per rail | not run | |
+| stalled power | at most 18% of full load | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+`LANES` is 16, the most that the SRAM word allows, because synthesis at 16
+lanes gives fewer cells than the estimate of 48,000.
+
+## What is closed and open
+
+Closed: the specification and interface description, the reference model,
+the full-size RTL of every unit, the self-checking testbench, constraints
+for both modes, and the flow from synthesis to detailed placement with
+scan chains, on a floorplan that the floorplan check holds to its targets.
+
+Open, and listed in `signoff/pending` where sign-off judges it: the clock
+tree, routing, GDS and the hand-off views, the full sign-off run, coverage,
+and the project's own scan, four-state, power-ratio and Vt scripts.
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off), Yosys,
+OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform,
+Verilator, Icarus Verilog and KLayout. Only `SIGNOFF PASS` from `signoff` is
+a sign-off.
+
+## Use
+
+    make place             # synthesis to detailed placement, databases in build/boundary_handler
+    make check-floorplan   # the floorplan and scan check on the placed database
+    make function          # signoff: lock, design, bench and mutants
+    make early             # signoff --early on the placed database
+    make lanes12           # the testbench on the design built at LANES = 12
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+Stages are redone when the content of their inputs changes. `NUM_CORES`
+(default 8) pins the thread count of the flow.
