@@ -122,3 +122,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# the project's own checks beside sign-off
+-include scripts/checks.mk

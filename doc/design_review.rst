@@ -34,7 +34,7 @@ Ordinary operation
      - serious
      - Full flags, the reader takes only a full buffer, the loader writes
        only the other one, and a reference input FIFO.
-     - ``workload``, ``refgaps``
+     - ``workload``, ``stalls``
    * - O3
      - A per-group classifier makes a whole group one-sided where an array
        edge falls inside it, for any value of ``need``.
@@ -77,7 +77,7 @@ Limits, errors and mode changes
      - serious
      - As O2, with the loader's SRAM enable and clock gate driven by
        reference transfers alone.
-     - ``refgaps``, ``stalls``
+     - ``stalls``, ``workload``
    * - L2
      - The ready outputs are open at the first edge at which the reset acts,
        so the source counts a transfer that the reset discards.
@@ -90,21 +90,27 @@ Limits, errors and mode changes
        serve a request twice.
      - serious
      - The core half of the port is reset by ``cfg_rst_n`` synchronized into
-       ``clk``, and the core performs no access during ``rst_n``.
-     - ``resets``
+       ``clk``, and the core performs no access during ``rst_n``. The
+       ``port_resets`` run then showed that a request or acknowledge raised
+       before ``cfg_rst_n`` can outlast it in its synchronizer, so after a
+       reset each half waits until it has seen the other's signal low. The
+       same run showed that a port reset of two edges ends before
+       ``cfg_ack`` has fallen, so its minimum length is four ``cfg_clk``
+       edges.
+     - ``port_resets``
    * - L4
      - ``pix_ready`` is open during the flush and between swaths.
      - serious
      - ``pix_ready`` is a register of its own, low during the flush and
        while no swath runs.
-     - ``swaths``
+     - ``edges`` (back-to-back swaths)
    * - L5
      - No reset value of the enable copies serves both the clock gates and
        ``pix_ready``.
      - serious
      - The synchronized reset is ORed into each clock-gate enable. SRAM
        enables and ready outputs stay low in reset.
-     - ``resets``, four-state simulation
+     - ``resets``
    * - L6
      - The window lag and the flush are four groups at any lane count.
      - moderate
@@ -201,15 +207,16 @@ Second set of cases
      - ``ref_ready`` is low outside a swath. At run set the FIFO, flags and
        loader count are cleared before it rises, and exactly
        ``256 * LINES`` groups are taken.
-     - ``swaths``
+     - an assertion in every run that no group is taken outside a swath,
+       ``edges`` (back-to-back swaths)
    * - S3
      - With ``pix_valid`` held high across two swaths, the registered
        ``pix_ready`` falls one cycle late and the first group of the next
        swath is taken and dropped.
      - serious
-     - ``pix_ready`` counts a transfer at its own previous high cycle
-       before the transfer is seen, so it falls in time.
-     - ``swaths``
+     - The next value of ``pix_ready`` counts its own present high cycle
+       as a transfer, so it falls at the edge after the last group.
+     - ``edges`` (back-to-back swaths with ``pix_valid`` held high)
    * - S4
      - Clearing ``run`` while the pipeline is stalled cannot clear the
        gated valid bits, so ``busy`` stays set.

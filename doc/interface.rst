@@ -318,7 +318,7 @@ synchronous assertion, so both clocks must run during reset.
        ``out_valid``
      - the register port, SRAM contents
    * - ``cfg_rst_n``
-     - low at 2 rising edges of ``cfg_clk`` and 2 of ``clk``
+     - low at 4 rising edges of ``cfg_clk`` and 2 of ``clk``
      - both halves of the register port, ``cfg_ack``
      - every core register, the pipeline, SRAM contents
 
@@ -334,7 +334,13 @@ the readies stay low after it until the host sets ``run``.
 
 ``cfg_rst_n`` passes a two-stage synchronizer in each domain. The core half
 of the port (request synchronizer, acknowledge and held read data) is reset
-from the ``clk`` copy, and never by ``rst_n``.
+from the ``clk`` copy, and never by ``rst_n``. The port reset must be twice as
+long as the core reset because ``cfg_ack`` falls only two edges after the
+reset is sampled. A reset of two edges would end while an acknowledge from
+before it is still visible, and a request raised right after it would take
+that acknowledge for its own. After a reset, each half of the port waits
+until it has seen the other half's request or acknowledge low before it acts
+on a new one.
 
 Register transfers across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,6 +38,7 @@ module register_port (
     reg [31:0] rdata_q;
     reg acknowledge;
     reg [31:0] read_hold;
+    reg acknowledge_cleared;
 
     synchronizer #(.STAGES(2)) u_acknowledge_sync (
         .clk (cfg_clk),
@@ -45,14 +46,19 @@ module register_port (
         .q   (acknowledge_sync)
     );
 
+    // An acknowledge left over from a transfer that the reset cut short can still be in the
+    // synchronizer, so after a reset the port waits until it has seen the acknowledge low.
     always @(posedge cfg_clk) begin
         if (cfg_reset) begin
             request <= 1'b0;
             ack_q <= 1'b0;
             rdata_q <= 32'd0;
+            acknowledge_cleared <= 1'b0;
         end else begin
-            request <= request_pin & (request | ~acknowledge_seen);
-            ack_q <= acknowledge_seen;
+            if (~acknowledge_seen)
+                acknowledge_cleared <= 1'b1;
+            request <= request_pin & acknowledge_cleared & (request | ~acknowledge_seen);
+            ack_q <= acknowledge_seen & acknowledge_cleared;
             if (acknowledge_seen & ~ack_q)
                 rdata_q <= read_hold;
         end
@@ -77,6 +83,7 @@ module register_port (
 
     reg [1:0] state;
     reg [1:0] wait_count;
+    reg request_cleared;
 
     // a read returns its data two cycles after the access
     // a core reset in between repeats the read, and a write is never repeated
@@ -87,12 +94,16 @@ module register_port (
             state <= IDLE;
             acknowledge <= 1'b0;
             wait_count <= 2'd0;
+            request_cleared <= 1'b0;
         end else begin
+            // a request raised before the reset can outlast it in the synchronizer
+            if (~request_seen)
+                request_cleared <= 1'b1;
             case (state)
                 IDLE: begin
                     if (~request_seen)
                         acknowledge <= 1'b0;
-                    else if (~acknowledge)
+                    else if (~acknowledge & request_cleared)
                         state <= CAPTURED;
                 end
                 CAPTURED: begin
@@ -124,7 +135,7 @@ module register_port (
 
     // held requester data, taken once the synchronized request is seen
     always @(posedge clk) begin
-        if ((state == IDLE) & request_seen & ~acknowledge) begin
+        if ((state == IDLE) & request_seen & ~acknowledge & request_cleared) begin
             access_write <= write_pin;
             access_address <= address_pin;
             access_data <= data_pin;
