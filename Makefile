@@ -102,14 +102,16 @@ lanes12:
 
 # The function checks and the 12-lane bench run beside the flow. Each step's verdict is
 # kept, so that one failure does not hide another.
-CI_STEPS = function lanes12 check-floorplan early
+CI_STEPS = function lanes12 four-state check-floorplan early scan-shift vt-share
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.rc
 	@( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.rc ) & \
-	( $(MAKE) --no-print-directory lanes12 > build/ci/lanes12.log 2>&1; echo $$? > build/ci/lanes12.rc ) & \
-	( $(MAKE) --no-print-directory check-floorplan > build/ci/check-floorplan.log 2>&1; echo $$? > build/ci/check-floorplan.rc; \
-	  $(MAKE) --no-print-directory early > build/ci/early.log 2>&1; echo $$? > build/ci/early.rc ) & \
+	( $(MAKE) --no-print-directory lanes12 > build/ci/lanes12.log 2>&1; echo $$? > build/ci/lanes12.rc; \
+	  $(MAKE) --no-print-directory four-state > build/ci/four-state.log 2>&1; echo $$? > build/ci/four-state.rc ) & \
+	( for step in check-floorplan early scan-shift vt-share; do \
+	      $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc; \
+	  done ) & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
