@@ -35,7 +35,10 @@ estimate.
 | cells | about 48,000 | 41,683 synthesized at LANES = 16 | place-4 |
 | outline | 3:2, 48% start | 187.00 x 123.93 um core, 48.1% at floorplan | place-4 |
 | SRAMs, pins, M7 reservation, chains | plan | 51 of 51 floorplan items pass | place-4 |
-| SLVT share | at most 32% | 7.5% of placed cells | place-4 |
+| SLVT share | at most 32% | 7.5% of placed cells (`make vt-share`) | place-4 |
+| testbench | passes on RTL | 9 of 9 runs pass, mutants 2 of 2 bars with 9 survivors | sign-off function run, commit 379dafc |
+| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | place-4 |
+| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | commit 379dafc |
 | static IR drop | 3% per rail | not run | |
 | stalled power | at most 18% of full load | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -46,13 +49,23 @@ lanes gives fewer cells than the estimate of 48,000.
 ## What is closed and open
 
 Closed: the specification and interface description, the reference model,
-the full-size RTL of every unit, the self-checking testbench, constraints
-for both modes, and the flow from synthesis to detailed placement with
-scan chains, on a floorplan that the floorplan check holds to its targets.
+the full-size RTL of every unit, the self-checking testbench with mutants,
+the bench at LANES = 12, constraints for both modes, the flow from synthesis
+to detailed placement with scan chains on a floorplan that the floorplan
+check holds to its targets, and the project's own scan shift, four-state and
+Vt checks. `runs/checks.rst` shows each own check failing on a bad input.
 
-Open, and listed in `signoff/pending` where sign-off judges it: the clock
-tree, routing, GDS and the hand-off views, the full sign-off run, coverage,
-and the project's own scan, four-state, power-ratio and Vt scripts.
+Open, and listed in `signoff/pending`: the clock tree, routing, GDS and the
+hand-off views, the whole sign-off run, coverage, and the stalled-power
+ratio. Nine mutants survive the bench, although the bars are met:
+
+- a reset term of one `enable_q` copy, and the scan enable of one clock gate
+- two bits of the lock back-fill range compare in the classifier
+- the read-data capture condition and the reset of the request guard in the
+  register port
+- the held register value's capture enable in the register file
+- the reset constant of a reference buffer flag
+- the top bit of the 16-bit line counter
 
 ## Tools
 
