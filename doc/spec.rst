@@ -410,4 +410,43 @@ cycles in which the other one is read, so a stream at one group a cycle loses
 no cycle at a swap, and a single-port SRAM is never read and written in one
 cycle. The loader stops after ``LINES`` lines.
 
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets below are for SS (0.63 V, 100 C) with LVT scan flip-flops
+(SDFH), 30 ps of setup uncertainty and 5% OCV on cells and wires. The SDFH
+clock-to-output is 70 to 110 ps with its load and its setup time 25 to 55 ps,
+as the placed timing reports give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - logic and wire
+   * - register to register
+     - 1000 - 30 - 85 - 40 - 40 (OCV)
+     - about 805 ps
+   * - ``pix_`` input to its register
+     - 1000 - 400 - 30 - 40 - 25 (OCV)
+     - about 505 ps
+   * - ``ref_`` input to its register
+     - 1000 - 500 - 30 - 40 - 20 (OCV)
+     - about 410 ps
+   * - ``out_ready`` to ``ready_q``
+     - 1000 - 550 - 30 - 40 - 20 (OCV)
+     - about 360 ps
+   * - register to an output
+     - 1000 - 450 - 30 - 85 - 15 (OCV)
+     - about 420 ps
+   * - SRAM read to a register
+     - 1000 - 30 - 240 - 40 - 35 (OCV)
+     - about 655 ps
+
+The SRAM clock-to-output is 218 ps in its typical-only view and 240 ps with
+the 10% derate that stands in for a slow corner. Every port register stands
+beside its pin, so each port budget holds only the pin-to-register wire and
+the input buffer. Each SRAM input needs about 35 ps more hold at FF, which one
+or two delay cells per input in the channel provide.
+
 .. include:: floorplan.rst
