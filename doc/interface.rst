@@ -155,7 +155,8 @@ The port is a four-phase handshake on ``cfg_clk``:
 1. The host drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and raises
    ``cfg_req``, and holds all four until ``cfg_ack`` rises.
 2. The core performs the access once, raises ``cfg_ack`` and presents
-   ``cfg_rdata`` with it. A write returns 0 on ``cfg_rdata``.
+   ``cfg_rdata`` with it. A write returns 0 on ``cfg_rdata``. Outside a port
+   reset, ``cfg_rdata`` changes only at the edge at which ``cfg_ack`` rises.
 3. The host lowers ``cfg_req``.
 4. ``cfg_ack`` falls. The host may start the next request only after it has
    seen ``cfg_ack`` low.

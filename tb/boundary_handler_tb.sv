@@ -150,6 +150,7 @@ reg     out_closed;
 reg     host_abandon;
 integer cycle;
 integer core_age;
+integer core_up;
 integer port_age;
 integer swath_pixels;
 integer swath_references;
@@ -165,6 +166,10 @@ real    ready_rise_time;
 integer ref_wait;
 integer stall_left;
 integer stall_mark;
+reg [2:0]       ready_history;
+reg [WORD-1:0]  out_sample;
+reg             hold_unchecked;
+reg [31:0]      rdata_sample;
 
 // clocks
 initial begin
@@ -328,6 +333,13 @@ task automatic check_results();
         checked = checked + 1;
     end
 
+    // The output register holds from the second edge after out_ready is sampled low.
+    // Reset and abort open every clock gate, so neither is checked here.
+    if (core_up >= 6 && !hold_unchecked && !ready_history[2] && out_data !== out_sample)
+        fail("out_data changed while the pipeline was stalled on out_ready");
+    out_sample = out_data;
+    ready_history = {ready_history[1:0], out_ready};
+
     // at most three groups from the edge where out_ready is first sampled low
     if (core_age >= 4) begin
         if (!out_ready) begin
@@ -351,6 +363,10 @@ always @(posedge clk) begin : clock_edge
         core_age = 0;
     else if (core_age < 1000000)
         core_age = core_age + 1;
+    if (!rst_n)
+        core_up = 0;
+    else if (core_up < 1000000)
+        core_up = core_up + 1;
     rst_sample = rst_n;
     sample_sources();
     check_results();
@@ -365,6 +381,11 @@ always @(posedge cfg_clk) begin : port_monitor
         port_age = 0;
     else if (port_age < 1000000)
         port_age = port_age + 1;
+
+    // read data is presented with the acknowledge and held until the next one
+    if (cfg_rst_n && port_sample && cfg_rdata !== rdata_sample && !(cfg_ack && !ack_sample))
+        fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x without a rising cfg_ack", rdata_sample, cfg_rdata));
+    rdata_sample = cfg_rdata;
     port_sample = cfg_rst_n;
     if (port_age == 3 && cfg_ack)
         fail("cfg_ack high after the third edge of the register port reset");
@@ -848,6 +869,20 @@ task automatic test_edges();
     expect_mode(1024, 1031, 2);
     finish_swath();
 
+    // Start the array at group 50 with enter at 15, so that the lock rises at group 64 and
+    // the back-fill reaches across the upper nibble boundary of the group number.
+    swath_period[1] = 8;
+    swath_lines[1] = 2;
+    array_first[0] = 50 * LANES;
+    for (n = 0; n < 16; n = n + 1)
+        set_region(1, n, 0, 0, 0, 32'hffffffff, 2, LANES / 2, 15, 1);
+    fill_image(1);
+    load_sources(1, 2, 0);
+    start_swath(1, 2);
+    expect_mode(50 * LANES, 50 * LANES + 7, 2);
+    expect_mode(50 * LANES + 8, 64 * LANES - 1, 0);
+    finish_swath();
+
     // right edge inside a group: array ends at pixel 1020
     busy_traffic();
     swath_lines[1] = 3;
@@ -857,8 +892,8 @@ task automatic test_edges();
         set_region(1, n, 0, 0, 0, 32'hffffffff, 3, LANES * 3 / 4, 3, 1);
     swath_period[1] = 8;
     fill_image(1);
-    load_sources(1, 2, 0);
-    start_swath(1, 2);
+    load_sources(1, 3, 0);
+    start_swath(1, 3);
     expect_mode(1013, 1020, 1);
     expect_mode(1021, 1023, 3);
     finish_swath();
@@ -866,14 +901,14 @@ task automatic test_edges();
     // widest period with random edges and regions
     busy_traffic();
     make_swath(0, 64, 2);
-    run_swath(0, 3, 1);
+    run_swath(0, 4, 1);
 
     // back to back with both sources offering the next swath at once
     quiet_traffic();
-    make_swath(0, random_range(8, 64), 2);
-    load_sources(0, 4, 0);
-    for (s = 4; s <= 6; s = s + 1) begin
-        make_swath((s + 1) % 2, random_range(8, 64), s == 5 ? 1 : 2);
+    make_swath(1, random_range(8, 64), 2);
+    load_sources(1, 5, 0);
+    for (s = 5; s <= 7; s = s + 1) begin
+        make_swath((s + 1) % 2, random_range(8, 64), s == 6 ? 1 : 2);
         load_sources((s + 1) % 2, s + 1, 0);
         start_swath(s % 2, s);
         finish_swath();
@@ -992,6 +1027,7 @@ task automatic test_abort();
             while (swath_references < ref_stop_at)
                 @(posedge clk);
         repeat (random_range(20, 300)) @(posedge clk);
+        hold_unchecked = 1;
         reg_write(CONTROL, 0, 1);
         flush_results();
         flush_sources();
@@ -1001,6 +1037,7 @@ task automatic test_abort();
         ready_force = 1;
         ref_stop_at = 1 << 30;
         repeat (30) @(posedge clk);
+        hold_unchecked = 0;
 
         // the next swath waits on both ports, then runs clean
         quiet_traffic();
@@ -1137,6 +1174,7 @@ initial begin
     port_sample = 1;
     ack_sample = 0;
     core_age = 0;
+    core_up = 0;
     port_age = 0;
     cycle = 0;
     out_count = 0;
@@ -1151,6 +1189,10 @@ initial begin
     ref_wait = 0;
     stall_left = 0;
     stall_mark = -1;
+    ready_history = 3'b111;
+    out_sample = 0;
+    hold_unchecked = 0;
+    rdata_sample = 0;
     ready_drop_time = 0.0;
     ready_rise_time = 0.0;
     scan_en = 0;

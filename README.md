@@ -36,7 +36,7 @@ estimate.
 | outline | 3:2, 48% start | 187.00 x 123.93 um core, 48.1% at floorplan | place-4 |
 | SRAMs, pins, M7 reservation, chains | plan | 51 of 51 floorplan items pass | place-4 |
 | SLVT share | at most 32% | 7.5% of placed cells (`make vt-share`) | place-4 |
-| testbench | passes on RTL | 9 of 9 runs pass, mutants 2 of 2 bars with 9 survivors | sign-off function run, commit 379dafc |
+| testbench | passes on RTL | 9 of 9 runs pass, mutants 28 of 30 and 16 of 20 caught | sign-off function run on the bench of this commit |
 | scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | place-4 |
 | control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | commit 379dafc |
 | static IR drop | 3% per rail | not run | |
@@ -57,15 +57,21 @@ Vt checks. `runs/checks.rst` shows each own check failing on a bad input.
 
 Open, and listed in `signoff/pending`: the clock tree, routing, GDS and the
 hand-off views, the whole sign-off run, coverage, and the stalled-power
-ratio. Nine mutants survive the bench, although the bars are met:
+ratio. Six mutants survive the bench, although the bars are met (28 of 30
+and 16 of 20 caught). None of them changes a port under a legal input that
+the bench can reach:
 
-- a reset term of one `enable_q` copy, and the scan enable of one clock gate
-- two bits of the lock back-fill range compare in the classifier
-- the read-data capture condition and the reset of the request guard in the
-  register port
-- the held register value's capture enable in the register file
-- the reset constant of a reference buffer flag
-- the top bit of the 16-bit line counter
+- a reset term of the control `enable_q` copy, which only enables registers
+  that are in reset or hold their inputs at that edge
+- one bit of the lock back-fill compare, whose wrong lock bit is always
+  overwritten later in the same line
+- the reset constant of a reference buffer flag, which only lets a stray
+  group reach an SRAM that the next run set clears before any read
+- the capture enable of a register read, which returns the register one
+  core cycle after the access, inside the freedom the interface gives
+- the top bit of the line counter, reached only after 32,768 lines
+- the reset value of the request guard in the register port, which a reset
+  of the minimum length always leaves cleared
 
 ## Tools
 
