@@ -10,9 +10,10 @@ buffers).
 
 ![placed layout, run place-2](runs/placed.png)
 
-The specification is `doc/spec.rst` with its floorplan and clocking, the
-ports and registers are in `doc/interface.rst`, and the review findings and
-the tests that cover them are in `doc/design_review.rst`.
+The documents in doc/ are the *Boundary handler specification* with its
+floorplan and clocking, the *Boundary handler interface* with the ports and
+registers, and the *Design review* table with the tests that cover each
+finding. The run records are in runs/.
 
 **Status: not signed off.** The design is placed, with no clock tree,
 routing or GDS yet. One level is hardened, so its timing is flat.
@@ -53,7 +54,8 @@ the full-size RTL of every unit, the self-checking testbench with mutants,
 the bench at LANES = 12, constraints for both modes, the flow from synthesis
 to detailed placement with scan chains on a floorplan that the floorplan
 check holds to its targets, and the project's own scan shift, four-state and
-Vt checks. `runs/checks.rst` shows each own check failing on a bad input.
+Vt checks. The run record *Own checks seen failing* shows each of them
+failing on a bad input.
 
 Open, and listed in `signoff/pending`: the clock tree, routing, GDS and the
 hand-off views, the whole sign-off run, coverage, and the stalled-power
