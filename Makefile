@@ -78,6 +78,30 @@ $(BUILD_DIR)/3_timing_%.rpt: $(BUILD_DIR)/3_3_detail_place.odb $(STAMPS)/report.
 
 place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
 
+# clock tree, routing, ECO and stream
+.PHONY: route gds
+$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl constraints/func.sdc))
+$(eval $(call stamp,global_route,flow/common.tcl flow/global_route.tcl constraints/func.sdc))
+$(eval $(call stamp,detail_route,flow/common.tcl flow/detail_route.tcl constraints/func.sdc))
+$(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,gds,flow/gds.py))
+
+$(eval $(call stage,cts,4_1_cts,3_3_detail_place))
+$(eval $(call stage,global_route,5_1_global_route,4_1_cts))
+$(eval $(call stage,detail_route,5_2_detail_route,5_1_global_route))
+
+# The ECO stage writes final.odb and final.def, and leaves them as routed when nothing fails.
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_detail_route.odb $(STAMPS)/eco.hash
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
+		-log $(BUILD_DIR)/6_1_eco.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(STAMPS)/gds.hash
+	klayout -zz -r flow/gds.py
+
+route: $(BUILD_DIR)/final.odb
+
+gds: $(BUILD_DIR)/final.gds
+
 check-floorplan: place
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
 		$(BUILD_DIR)

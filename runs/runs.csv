@@ -3,3 +3,6 @@ place-1,detail_place,120.0,0.0,8.9,0 (global route probe),not routed,6190,50.7
 place-2,detail_place,172.8,0.0,7.6,0 (global route probe),not routed,6167,50.9
 place-3,detail_place,101.5,0.0,9.0,global route not run,not routed,6194,50.8
 place-4,detail_place,89.6,0.0,7.1,global route not run,not routed,6182,51.5
+route-1,cts (stopped in hold repair),6.7,0.0,-75.5,global route not run,not routed,not written,not written
+route-2,global_route,8.2,0.0,1.6,0,detailed route not finished,7469,56
+route-3,cts (global route stopped in repair),10.3,0.0,2.8,0,not routed,7333,56

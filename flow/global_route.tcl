@@ -1,0 +1,52 @@
+source [file dirname [info script]]/common.tcl
+open_stage 4_1_cts {SS FF}
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/../constraints/func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+
+# layers
+# M2 carries the row rails and most pin access, and M3 the first vertical escapes, so both
+# keep more in reserve than the platform's flat 0.25 and push routes up to M4 to M6, which
+# run route-2 filled to 9 to 29%. The M7 bands are obstructions already, so M7 keeps 0.10.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M6 0.20
+set_global_routing_layer_adjustment M7 0.10
+
+pin_access
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair only runs when the routed estimate misses, and its edits are routed incrementally.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+    global_route -start_incremental
+    repair_design -verbose
+    repair_timing -setup -verbose -repair_tns 100
+    repair_timing -hold -hold_margin 5 -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+# figures for the detailed route
+set tns [sta::total_negative_slack -max]
+set summary [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f" $setup $tns $hold]
+puts $summary
+set channel [open $build/5_1_global_route.rpt w]
+puts $channel $summary
+close $channel
+
+write_db $build/5_1_global_route.odb
