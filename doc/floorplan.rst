@@ -172,13 +172,23 @@ the four SRAMs and 84 clock gates (``clock_gate``, ICGx1), each of which
 drives one gated cluster. ``cfg_clk`` clocks the 76 registers of the
 register port. Both clocks are ideal up to placement.
 
-The clock tree is not built yet. It is planned with the wire resistance of
-M5 (about 19 ohm/um) in place of the platform's estimate, and with the clock
-gates as the roots of their clusters. The SRAM clock pins are to be taken
-off the tree builder's macro tree and joined to the register tree after it
-is built, so that the SRAMs are clocked with the registers that they talk
-to. The port budgets count from the mean clock arrival at the registers, so
-the SDC must be read again once the tree is built and before timing repair.
+The tree is built with the wire resistance of M5 (about 19 ohm/um) in place
+of the platform's estimate, from BUFx4, BUFx8 and BUFx12 cells under a
+BUFx16 root. Each clock gate is first moved to the centre of its registers.
+The SRAM clock pins are taken off the tree builder's macro tree and each is
+joined to the net of the ungated tree whose arrival is nearest the mean
+register latency, so that the SRAMs are clocked with the registers that they
+talk to. Clusters that arrive early against the 90th percentile of their
+clock then get chains of BUFx8 cells in front of their register pins, one
+stage for every whole 25 ps. The port budgets count from the mean clock
+arrival at the registers, so the SDC is read again once the tree is built
+and before timing repair at SS and FF together.
+
+In run route-3 the mean register latency is 277 ps at SS and 166 ps at FF
+for ``clk``, and the cluster means lie within 297 to 346 ps at SS, 90% of
+them under 323 ps. About 6,600 hold buffers are added, almost all on the
+scan paths from one register's output to the next one's scan input, because
+``scan_en`` is left free in the flow so that shift paths get hold repair.
 
 Timing at placement
 ~~~~~~~~~~~~~~~~~~~

@@ -15,8 +15,11 @@ floorplan and clocking, the *Boundary handler interface* with the ports and
 registers, and the *Design review* table with the tests that cover each
 finding. The run records are in runs/.
 
-**Status: not signed off.** The design is placed, with no clock tree,
-routing or GDS yet. One level is hardened, so its timing is flat.
+**Status: not signed off.** The design is placed, and the clock tree and
+global route run (run route-3: +10.3 ps setup and +2.8 ps hold at the tree;
+run route-2: no global-route overflow). Detailed routing has not finished
+yet, so there is no routed database or GDS. One level is hardened, so its
+timing is flat.
 
 ## Targets and results
 
@@ -57,8 +60,8 @@ check holds to its targets, and the project's own scan shift, four-state and
 Vt checks. The run record *Own checks seen failing* shows each of them
 failing on a bad input.
 
-Open, and listed in `signoff/pending`: the clock tree, routing, GDS and the
-hand-off views, the whole sign-off run, coverage, and the stalled-power
+Open, and listed in `signoff/pending`: detailed routing, the ECO and GDS
+stages on routed data, the hand-off views, the whole sign-off run, coverage, and the stalled-power
 ratio. Six mutants survive the bench, although the bars are met (28 of 30
 and 16 of 20 caught). None of them changes a port under a legal input that
 the bench can reach:
@@ -85,6 +88,7 @@ a sign-off.
 ## Use
 
     make place             # synthesis to detailed placement, databases in build/boundary_handler
+    make route gds         # clock tree, global and detailed route, ECO, GDS (over an hour)
     make check-floorplan   # the floorplan and scan check on the placed database
     make function          # signoff: lock, design, bench and mutants
     make early             # signoff --early on the placed database
