@@ -870,12 +870,14 @@ task automatic test_edges();
     finish_swath();
 
     // Start the array at group 50 with enter at 15, so that the lock rises at group 64 and
-    // the back-fill reaches across the upper nibble boundary of the group number.
+    // the back-fill reaches across the upper nibble boundary of the group number. Only
+    // LANES - 8 pixels of group 50 match on the left, so need is set to that to keep the
+    // group inside the run at any lane count.
     swath_period[1] = 8;
     swath_lines[1] = 2;
     array_first[0] = 50 * LANES;
     for (n = 0; n < 16; n = n + 1)
-        set_region(1, n, 0, 0, 0, 32'hffffffff, 2, LANES / 2, 15, 1);
+        set_region(1, n, 0, 0, 0, 32'hffffffff, 2, LANES - 8, 15, 1);
     fill_image(1);
     load_sources(1, 2, 0);
     start_swath(1, 2);
