@@ -40,7 +40,7 @@ estimate.
 | outline | 3:2, 48% start | 187.00 x 123.93 um core, 48.1% at floorplan | place-4 |
 | SRAMs, pins, M7 reservation, chains | plan | 51 of 51 floorplan items pass | place-4 |
 | SLVT share | at most 32% | 7.5% of placed cells (`make vt-share`) | place-4 |
-| testbench | passes on RTL | 9 of 9 runs pass, mutants 28 of 30 and 16 of 20 caught | sign-off function run on the bench of this commit |
+| testbench | passes on RTL | 9 of 9 runs pass, mutants 28 of 30 and 16 of 20 caught | sign-off function run on the bench of commit f50e3fb |
 | scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | place-4 |
 | control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | commit 379dafc |
 | static IR drop | 3% per rail | not run | |
@@ -97,6 +97,10 @@ a sign-off.
 The test command, which CI runs through `.ci/run`, is
 
     make ci
+
+A trial of `.ci/run` from a clean clone of commit 226ee08 with an empty
+HOME took 13 minutes on 8 threads. Its 12-lane bench failed on a stimulus
+that assumed 16 lanes, which commit e45ee61 corrects.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
 (default 8) pins the thread count of the flow.
