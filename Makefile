@@ -37,7 +37,7 @@ $(eval $(call stamp,obstructions,flow/common.tcl flow/obstructions.tcl))
 $(eval $(call stamp,pdn,flow/common.tcl flow/pdn.tcl))
 $(eval $(call stamp,scan_swap,flow/common.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,place,flow/common.tcl flow/place.tcl constraints/func.sdc))
-$(eval $(call stamp,scan_stitch,flow/common.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,scan_stitch,flow/common.tcl flow/netlist_walk.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,detail_place,flow/common.tcl flow/detail_place.tcl))
 $(eval $(call stamp,report,flow/common.tcl flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc))
 
@@ -80,7 +80,7 @@ place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
 
 # clock tree, routing, ECO and stream
 .PHONY: route gds
-$(eval $(call stamp,cts,flow/common.tcl flow/cts.tcl constraints/func.sdc))
+$(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/cts.tcl constraints/func.sdc))
 $(eval $(call stamp,global_route,flow/common.tcl flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stamp,detail_route,flow/common.tcl flow/detail_route.tcl constraints/func.sdc))
 $(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl constraints/func.sdc))
@@ -115,7 +115,7 @@ image: $(BUILD_DIR)/3_3_detail_place.odb
 SIGNOFF = signoff run signoff/boundary_handler.toml
 SIGNOFF_CORES ?= 4
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed database
 early: $(BUILD_DIR)/3_3_detail_place.odb
@@ -126,15 +126,16 @@ lanes12:
 
 # The function checks and the 12-lane bench run beside the flow. Each step's verdict is
 # kept, so that one failure does not hide another.
-CI_STEPS = function lanes12 four-state check-floorplan early scan-shift vt-share
+CI_STEPS = function lanes12 four-state check-floorplan early scan-shift vt-share utilization
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.rc
 	@( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.rc ) & \
 	( $(MAKE) --no-print-directory lanes12 > build/ci/lanes12.log 2>&1; echo $$? > build/ci/lanes12.rc; \
 	  $(MAKE) --no-print-directory four-state > build/ci/four-state.log 2>&1; echo $$? > build/ci/four-state.rc ) & \
-	( for step in check-floorplan early scan-shift vt-share; do \
-	      $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc; \
+	( for step in check-floorplan early scan-shift vt-share utilization; do \
+	      $(MAKE) --no-print-directory $$step UTILIZATION_DB=$(BUILD_DIR)/3_3_detail_place.odb \
+	          > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc; \
 	  done ) & \
 	wait
 	@passed=0; failed=0; \
@@ -151,3 +152,33 @@ clean:
 
 # the project's own checks beside sign-off
 -include scripts/checks.mk
+-include scripts/power.mk
+-include flow/views.mk
+
+# Everything from a clean checkout to GDS and the views, the whole sign-off run and the own
+# checks on the final database. Each step's verdict is kept, so that one failure does not
+# hide another.
+SIGNOFF_STEPS = signoff-run scan-shift four-state stalled-power vt-share utilization clock-tree
+FINAL_DB = $(BUILD_DIR)/final.odb
+.PHONY: signoff signoff-run
+signoff-run: gds views
+	$(SIGNOFF) -j $(SIGNOFF_CORES)
+
+signoff:
+	$(MAKE) gds views
+	@mkdir -p build/signoff-steps
+	@rm -f build/signoff-steps/*.rc
+	@for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) \
+			CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/boundary_handler.spef POWER_DB=$(FINAL_DB) \
+			> build/signoff-steps/$$step.log 2>&1; \
+		echo $$? > build/signoff-steps/$$step.rc; \
+	done
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "==== $$step"; tail -15 build/signoff-steps/$$step.log; \
+		if [ "$$(cat build/signoff-steps/$$step.rc)" = 0 ]; then passed=$$((passed+1)); echo "step $$step: pass"; \
+		else failed=$$((failed+1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 open_stage 3_3_detail_place {SS FF}
+source [file dirname [info script]]/netlist_walk.tcl
 set sdc [file dirname [info script]]/../constraints/func.sdc
 read_sdc $sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -9,11 +10,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # clock gates at their clusters
 # The timing-driven placer pulls each ICG towards its enable logic, up to 84 um from the
@@ -185,6 +181,99 @@ dict for {inst root} $srams {
         [$inst getName] [$best getName] $best_distance $best_arrival $target]
 }
 detailed_placement
+estimate_parasitics -placement
+
+# scan chains in clock tree order
+# Neighbours in a chain under different clock leaves took hold buffers on most shift paths
+# (run route-3): at FF the 5% derates on the unshared clock paths outweigh the clock to QN
+# delay, whatever the mean arrivals. Once the tree is built, each chain is ordered again by
+# clock leaf, with the leaves in depth-first order of the tree, so that most shift paths
+# share their whole clock path and the rest part below a common driver. Registers of one
+# leaf follow by nearest neighbour. Chain membership stays, and so do the pairs of
+# synchronizer stages, which must stay adjacent.
+proc chain_registers {block chain} {
+    set net [$block findNet scan_in_$chain]
+    set registers {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+            if {[[$iterm getInst] getName] eq "scan_out_buffer_$chain"} { return $registers }
+        }
+        if {$next eq ""} { error "cts: chain $chain breaks at [$net getName]" }
+        lappend registers $next
+        set net [[$next findITerm QN] getNet]
+    }
+}
+
+# drivers from the clock port down to a register's leaf
+proc tree_path {inst} {
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "cts: no clock driver above [$inst getName]" }
+        set cell [$driver getInst]
+        set path [linsert $path 0 [$cell getName]]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return $path
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+for {set chain 0} {$chain < 9} {incr chain} {
+    set segments {}
+    foreach inst [chain_registers $block $chain] {
+        set previous [lindex $segments end end]
+        if {[string match {*_sync.chain*} [$inst getName]] && [llength $segments]
+                && [follower $previous] eq $inst} {
+            lset segments end end+1 $inst
+        } else {
+            lappend segments [list $inst]
+        }
+    }
+    set leaves {}
+    foreach segment $segments {
+        dict lappend leaves [tree_path [lindex $segment 0]] $segment
+    }
+
+    set position [centre [$block findInst scan_in_buffer_$chain]]
+    set ordered {}
+    foreach leaf [lsort -dictionary [dict keys $leaves]] {
+        set open [dict get $leaves $leaf]
+        while {[llength $open]} {
+            set best 0
+            set best_distance ""
+            for {set index 0} {$index < [llength $open]} {incr index} {
+                set length [distance $position [centre [lindex $open $index 0]]]
+                if {$best_distance eq "" || $length < $best_distance} {
+                    set best $index
+                    set best_distance $length
+                }
+            }
+            set segment [lindex $open $best]
+            set open [lreplace $open $best $best]
+            lappend ordered {*}$segment
+            set position [centre [lindex $segment end]]
+        }
+    }
+
+    set net [$block findNet scan_in_$chain]
+    foreach inst $ordered {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    set pin [[$block findInst scan_out_buffer_$chain] findITerm A]
+    $pin disconnect
+    $pin connect $net
+    puts "cts: chain $chain, [llength $ordered] registers under [dict size $leaves] clock leaves"
+}
 estimate_parasitics -placement
 
 # port budgets from the built tree

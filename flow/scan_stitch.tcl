@@ -1,15 +1,9 @@
 source [file dirname [info script]]/common.tcl
 open_stage 3_1_place
+source [file dirname [info script]]/netlist_walk.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 
 # the clock port behind a register, through clock gates, buffers and inverters
 proc clock_port {inst} {
@@ -29,39 +23,6 @@ proc clock_port {inst} {
         }
     }
     error "scan_stitch: no clock port found behind [$inst getName]"
-}
-
-# The register that a register alone feeds, directly or through up to two single-load gates
-# (a synchronizer stage gated by its reset). Such pairs stay adjacent in a chain, so a
-# synchronizer stage never feeds anything but its next stage and no chain ends on one.
-proc follower {inst} {
-    set net [[$inst findITerm QN] getNet]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return "" }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        if {[llength $loads] != 1} { return "" }
-        set load [lindex $loads 0]
-        set cell [$load getInst]
-        if {[string match SDF* [[$cell getMaster] getName]]} {
-            if {[[$load getMTerm] getName] eq "D" && $cell ne $inst} { return $cell }
-            return ""
-        }
-        set outputs {}
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isOutputSignal]} { lappend outputs $iterm }
-        }
-        if {[llength $outputs] != 1} { return "" }
-        set net [[lindex $outputs 0] getNet]
-    }
-    return ""
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # registers by domain

@@ -7,6 +7,10 @@ synth = "build/boundary_handler/synth/1_2_yosys.v"
 odb = "build/boundary_handler/final.odb"
 gds = "build/boundary_handler/final.gds"
 
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
