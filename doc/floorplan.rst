@@ -39,7 +39,10 @@ Utilization after detailed placement      50.9%
 
 Utilization rises after the floorplan because every flip-flop becomes a
 scan cell and repair adds buffers, although synthesis buffers are removed
-first. Tap cells add another 0.5 points.
+first. Tap cells add another 0.5 points. The clock tree and hold repair add
+about four points more, and the placed and final databases must stay at or
+below 60%, which leaves the detailed router room with a third of M7 reserved
+and room for the buffers of an ECO.
 
 SRAM places
 ~~~~~~~~~~~
@@ -189,6 +192,23 @@ for ``clk``, and the cluster means lie within 297 to 346 ps at SS, 90% of
 them under 323 ps. About 6,600 hold buffers are added, almost all on the
 scan paths from one register's output to the next one's scan input, because
 ``scan_en`` is left free in the flow so that shift paths get hold repair.
+
+The built tree is held to the limits below at each corner, with the latency
+of a register taken midway between its early and late arrival. A skew of
+100 ps at SS costs the worst register pair at most an eighth of the logic
+budget. The insertion delay bounds the OCV pessimism on the unshared clock
+path to about 5% of the logic budget, and bounds the tree that keeps running
+while the stages are stalled. An SRAM clocked more than 30 ps away from the
+register mean would eat the setup uncertainty of its paths at SS and add to
+the hold of its inputs at FF.
+
+=====================================  ========  ========
+Clock tree limit (``clk``, ``cfg_clk``)  SS        FF
+=====================================  ========  ========
+Skew over all registers                100 ps    70 ps
+Insertion delay, registers and SRAMs   400 ps    260 ps
+SRAM clock from the register mean      30 ps     30 ps
+=====================================  ========  ========
 
 Timing at placement
 ~~~~~~~~~~~~~~~~~~~

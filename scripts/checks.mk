@@ -11,3 +11,18 @@ four-state:
 
 vt-share: $(CHECK_DB)
 	$(OPENROAD) -exit -no_init -python scripts/vt_share.py $(CHECK_DB)
+
+CLOCK_DB ?= $(BUILD_DIR)/final.odb
+UTILIZATION_DB ?= $(BUILD_DIR)/final.odb
+CLOCK_SPEF ?=
+
+.PHONY: utilization clock-tree
+
+utilization: $(UTILIZATION_DB)
+	$(OPENROAD) -exit -no_init -python scripts/utilization.py $(UTILIZATION_DB)
+
+clock-tree: $(CLOCK_DB)
+	status=0; for corner in SS FF; do \
+		DATABASE=$(CLOCK_DB) CORNER=$$corner SPEF=$(CLOCK_SPEF) \
+			$(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_tree.tcl || status=1; \
+	done; exit $$status

@@ -2,7 +2,8 @@ import os
 import re
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import database  # noqa: E402
 
 # the specification's leakage budget
 LIMIT_PCT = 32.0
@@ -10,22 +11,15 @@ PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 
 
 def fail(reason):
-    print(f"vt_share: FAIL {reason}")
-    sys.exit(1)
+    database.fail("vt_share", reason)
 
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/boundary_handler/3_3_detail_place.odb"
-if not os.path.isfile(path):
-    fail(f"{path} is missing")
-db = odb.dbDatabase.create()
-odb.read_db(db, path)
-if db.getChip() is None or db.getChip().getBlock() is None:
-    fail(f"{path} holds no design")
+path, block = database.open_block("vt_share", "build/boundary_handler/3_3_detail_place.odb")
 
 # count by threshold voltage
 counts = {}
 skipped = 0
-for inst in db.getChip().getBlock().getInsts():
+for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         continue

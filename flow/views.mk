@@ -1,0 +1,27 @@
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_PARASITICS ?= extracted
+VIEWS = $(addprefix $(VIEWS_DIR)/boundary_handler,.lef .v .spef .sdc _shift.sdc _SS.lib _FF.lib)
+
+.PHONY: views
+$(eval $(call stamp,views,flow/common.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))
+
+$(VIEWS_DIR)/boundary_handler.lef $(VIEWS_DIR)/boundary_handler.v $(VIEWS_DIR)/boundary_handler.spef &: \
+		$(BUILD_DIR)/final.odb $(STAMPS)/views.hash
+	mkdir -p $(VIEWS_DIR)
+	VIEW=abstract PARASITICS=$(VIEWS_PARASITICS) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+		flow/views.tcl -log $(VIEWS_DIR)/abstract.log
+
+$(VIEWS_DIR)/boundary_handler.sdc: SDC_MODE = func
+$(VIEWS_DIR)/boundary_handler_shift.sdc: SDC_MODE = shift
+$(VIEWS_DIR)/boundary_handler.sdc $(VIEWS_DIR)/boundary_handler_shift.sdc: $(VIEWS_DIR)/boundary_handler.spef
+	VIEW=$(SDC_MODE) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+		-log $(VIEWS_DIR)/sdc_$(SDC_MODE).log
+
+# each corner in a session of its own
+$(VIEWS_DIR)/boundary_handler_%.lib: $(VIEWS_DIR)/boundary_handler.spef
+	VIEW=$* $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+		-log $(VIEWS_DIR)/liberty_$*.log
+
+views: $(VIEWS)
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init flow/views_check.tcl \
+		-log $(VIEWS_DIR)/check.log
