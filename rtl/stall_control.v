@@ -26,13 +26,14 @@ module stall_control #(
     wire advance = ready_q & ~hold_request;
 
     // one enable_q per lane pair, then control and memories
-    // keep stops synthesis from merging the copies
+    // Keep on the register process stops synthesis from merging the copies. It is not put on
+    // the net, which would keep an inverter driving it while the loads read the inverted output.
     wire [COPIES-1:0] copies;
 
     genvar copy;
     generate
         for (copy = 0; copy < COPIES; copy = copy + 1) begin : gen_enable
-            (* keep *) reg enable_q;
+            reg enable_q;
 
             (* keep *)
             always @(posedge clk) begin
