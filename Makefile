@@ -171,6 +171,7 @@ signoff:
 	@for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) \
 			CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/boundary_handler.spef POWER_DB=$(FINAL_DB) \
+			POWER_SPEF=$(VIEWS_DIR)/boundary_handler.spef \
 			> build/signoff-steps/$$step.log 2>&1; \
 		echo $$? > build/signoff-steps/$$step.rc; \
 	done

@@ -232,6 +232,10 @@ An address that is not listed reads 0 and ignores writes, without an error.
      - unknown
      - map readback, see below
 
+Bits outside the listed fields read as 0, and writing them has no effect. No
+register has a field above bit 23, so ``cfg_wdata`` bits 31 to 24 are never
+used.
+
 ``r`` is the region entry, 0 to 15. ``MATCH[r]`` resets to ``tol`` 0,
 ``need`` LANES, ``enter`` 4 and ``exit`` 1. The ``RANGE`` fields of entry 0
 are stored and read back but not used.

@@ -41,6 +41,40 @@ RTL.
    * - Vt share
      - database with every RVT cell swapped to SLVT
      - ``vt_share: FAIL SLVT 69.6% of standard cells, limit 32%``, exit 1
+   * - utilization
+     - placed database with every core cell master doubled in width
+     - ``utilization: FAIL 77.4% of the core (placed, limit 60%)``, exit 1
+   * - utilization
+     - floorplan database with the same change
+     - ``utilization: FAIL 71.7% of the core (floorplan, target 48 +/- 1%)``,
+       exit 1
+   * - clock tree
+     - tree database with the leaf buffer
+       ``clkbuf_4_12__f_u_neighbor_select.pair_clk[6]`` (BUFx16f, 25
+       registers) swapped to HB1xp67
+     - ``clock_tree: FAIL clk insertion delay 415.1 ps at SS, limit 400 ps``
+       and ``FAIL clock tree at SS, 3 items failed``, exit 1
+   * - clock tree
+     - placed database with no tree
+     - ``FAIL clk tree built, 250 clock pins on the port net``, exit 1
+   * - stalled power
+     - tree database with the enables of all 84 clock gates tied high
+     - ``BENCH FAIL: result mismatch in group 0 of line 0`` on the netlist,
+       then ``stalled_power: FAIL bench on the netlist``, exit 1
+   * - stalled power, utilization, clock tree
+     - a database that does not exist
+     - ``FAIL ... is missing``, exit 1
+   * - hand-off views
+     - LEF with one M7 obstruction widened across a reserved band
+     - ``FAIL M7 obstruction 2.016 0.000 3.600 126.360 covers the reserved
+       band 3.072 0.0 3.552 126.36``, exit 1
+   * - hand-off views
+     - FF Liberty model without ``pix_valid``
+     - ``FAIL FF model lacks pin pix_valid``, exit 1
+   * - hand-off views
+     - extracted views asked of a database with global routes only
+     - ``52985 signal nets have no detailed route, so nothing can be
+       extracted``, exit 1
 
 The testbench was run on a behavioural stand-in of the design with faults
 planted, and failed on each: a stall that sends a fourth group, one flipped
@@ -48,6 +82,10 @@ result bit, ready outputs cleared one stage late, ``ref_ready`` open outside
 a swath, ``pix_ready`` open in the flush, an abort that leaves a group
 pending, and a core acknowledge cleared by ``rst_n``. The stand-in was not
 kept.
+
+The stalled-power ratio itself has not been seen above its limit on a
+design that still passes the bench, since opening every clock gate breaks the
+function first.
 
 Not covered by these checks: the scan shift simulation has no delays and
 checks shift alone, not capture or ATPG. The four-state run covers both

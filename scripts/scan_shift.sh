@@ -3,7 +3,6 @@ cd "$(dirname "$0")/.."
 input=${1:-build/boundary_handler/3_3_detail_place.odb}
 out=${2:-build/checks/scan_shift}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-lib_dir=$flow_home/platforms/asap7/lib/NLDM
 jobs=${NUM_CORES:-3}
 openroad=${OPENROAD:-openroad}
 
@@ -33,20 +32,7 @@ grep -q '^scan_chains: FAIL' "$out/chains.log" && fail "chain trace"
 [ "$(wc -l < "$out/chains.txt")" -eq 9 ] || fail "chain trace gave $(wc -l < "$out/chains.txt") of 9 chains"
 
 # cell models from the Liberty files
-# read_liberty leaves out the clock gate, whose model comes from tb/icg_cell.v.
-script=""
-for vt in LVT RVT SLVT; do
-    for file in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-            OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-        [ -f "$lib_dir/asap7sc7p5t_$file" ] || fail "$lib_dir/asap7sc7p5t_$file is missing"
-        script="$script read_liberty -ignore_miss_func $lib_dir/asap7sc7p5t_$file;"
-    done
-done
-yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
-    || fail "cell models, see $out/cells.log"
-
-# Tap cells have no Liberty view and no function.
-echo 'module TAPCELL_ASAP7_75t_L; endmodule' > "$out/physical_cells.v"
+FLOW_HOME="$flow_home" sh scripts/cell_models.sh SS "$out" || fail "cell models"
 
 # build
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -23,6 +23,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/sram_model.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no register has a field above bit 23"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

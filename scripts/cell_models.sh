@@ -1,0 +1,27 @@
+#!/bin/sh
+corner=$1
+out=$2
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+
+fail() {
+    echo "cell_models: FAIL $1"
+    exit 1
+}
+
+# read_liberty leaves out the clock gate, whose model comes from tb/icg_cell.v.
+script=""
+for vt in LVT RVT SLVT; do
+    for file in AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            SEQ_${vt}_${corner}_nldm_220123.lib; do
+        [ -f "$lib_dir/asap7sc7p5t_$file" ] || fail "$lib_dir/asap7sc7p5t_$file is missing"
+        script="$script read_liberty -ignore_miss_func $lib_dir/asap7sc7p5t_$file;"
+    done
+done
+yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
+    || fail "see $out/cells.log"
+
+# taps and fill have no Liberty view and no function
+for cell in TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L; do
+    echo "module $cell; endmodule"
+done > "$out/physical_cells.v"
