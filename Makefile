@@ -88,7 +88,13 @@ $(eval $(call stamp,gds,flow/gds.py))
 
 $(eval $(call stage,cts,4_1_cts,3_3_detail_place))
 $(eval $(call stage,global_route,5_1_global_route,4_1_cts))
-$(eval $(call stage,detail_route,5_2_detail_route,5_1_global_route))
+
+# Detailed routing is most of the run, so it takes more threads than the other stages. Its
+# thread count is pinned as well, since a run repeats exactly only at the same count.
+ROUTE_CORES ?= 12
+$(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_1_global_route.odb $(STAMPS)/detail_route.hash
+	$(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) flow/detail_route.tcl \
+		-log $(BUILD_DIR)/5_2_detail_route.log
 
 # The ECO stage writes final.odb and final.def, and leaves them as routed when nothing fails.
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_detail_route.odb $(STAMPS)/eco.hash
