@@ -17,7 +17,7 @@ SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(DONT_U
 
 export BUILD_DIR NUM_CORES FLOW_HOME DONT_USE_CELLS
 
-.PHONY: all synth floorplan place check-floorplan image function early lanes12 ci clean FORCE
+.PHONY: all synth floorplan place check-floorplan image routed-image function early lanes12 ci clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when the
@@ -116,6 +116,10 @@ check-floorplan: place
 image: $(BUILD_DIR)/3_3_detail_place.odb
 	$(OPENROAD) -exit -no_init flow/image.tcl -log $(BUILD_DIR)/image.log
 	IMAGE=runs/placed.png klayout -zz -r flow/image.py
+
+# picture of the routed layout
+routed-image: $(BUILD_DIR)/final.gds
+	IMAGE=runs/routed.png klayout -zz -r flow/routed_image.py
 
 # sign-off groups that need only the sources
 SIGNOFF = signoff run signoff/boundary_handler.toml

@@ -167,6 +167,13 @@ feeds only the data input of one other register (a synchronizer stage) is
 followed in its chain by that register, so a synchronizer stage drives
 nothing but its next stage and no chain ends on one.
 
+Once the clock tree is built, each chain keeps its registers but is ordered
+again by clock leaf, with the leaves in depth-first order of the tree and
+the registers of one leaf by nearest neighbour. Most shift paths then share
+their whole clock path, so the OCV derates of the clock cancel in the hold
+check, and the rest part below a common driver. Ordered by location, almost
+every shift path between two leaves missed hold at FF and took a buffer.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -180,8 +187,8 @@ of the platform's estimate, from BUFx4, BUFx8 and BUFx12 cells under a
 BUFx16 root. Each clock gate is first moved to the centre of its registers.
 The SRAM clock pins are taken off the tree builder's macro tree and each is
 joined to the net of the ungated tree whose arrival is nearest the mean
-register latency, so that the SRAMs are clocked with the registers that they
-talk to. Clusters that arrive early against the 90th percentile of their
+register latency, with 0.5 ps charged for every um of new wire, so that the
+SRAMs are clocked with the registers that they talk to. Clusters that arrive early against the 90th percentile of their
 clock then get chains of BUFx8 cells in front of their register pins, one
 stage for every whole 25 ps. The port budgets count from the mean clock
 arrival at the registers, so the SDC is read again once the tree is built
