@@ -188,11 +188,12 @@ BUFx16 root. Each clock gate is first moved to the centre of its registers.
 The SRAM clock pins are taken off the tree builder's macro tree and each is
 joined to the net of the ungated tree whose arrival is nearest the mean
 register latency, with 0.5 ps charged for every um of new wire, so that the
-SRAMs are clocked with the registers that they talk to. Clusters that arrive early against the 90th percentile of their
-clock then get chains of BUFx8 cells in front of their register pins, one
-stage for every whole 25 ps. The port budgets count from the mean clock
-arrival at the registers, so the SDC is read again once the tree is built
-and before timing repair at SS and FF together.
+SRAMs are clocked with the registers that they talk to. Clusters that arrive
+early against the 90th percentile of their clock then get chains of BUFx8
+cells in front of their register pins, one stage for every whole 25 ps. The
+port budgets count from the mean clock arrival at the registers, so the SDC
+is read again once the tree is built and before timing repair at SS and FF
+together.
 
 In run route-3 the mean register latency is 277 ps at SS and 166 ps at FF
 for ``clk``, and the cluster means lie within 297 to 346 ps at SS, 90% of
