@@ -166,25 +166,28 @@ clean:
 -include flow/views.mk
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off run and the own
-# checks on the final database. Each step's verdict is kept, so that one failure does not
-# hide another.
+# checks on the final database. The own checks run beside the sign-off command, and each
+# step's verdict is kept, so that one failure does not hide another.
 SIGNOFF_STEPS = signoff-run scan-shift four-state stalled-power vt-share utilization clock-tree
 FINAL_DB = $(BUILD_DIR)/final.odb
+FINAL_CHECKS = CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
+	CLOCK_SPEF=$(VIEWS_DIR)/boundary_handler.spef POWER_DB=$(FINAL_DB) \
+	POWER_SPEF=$(VIEWS_DIR)/boundary_handler.spef
 .PHONY: signoff signoff-run
 signoff-run: gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES)
 
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds views routed-image
 	@mkdir -p build/signoff-steps
 	@rm -f build/signoff-steps/*.rc
-	@for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) \
-			CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/boundary_handler.spef POWER_DB=$(FINAL_DB) \
-			POWER_SPEF=$(VIEWS_DIR)/boundary_handler.spef \
-			> build/signoff-steps/$$step.log 2>&1; \
-		echo $$? > build/signoff-steps/$$step.rc; \
-	done
+	@( $(MAKE) --no-print-directory signoff-run > build/signoff-steps/signoff-run.log 2>&1; \
+	   echo $$? > build/signoff-steps/signoff-run.rc ) & \
+	( for step in $(filter-out signoff-run,$(SIGNOFF_STEPS)); do \
+	      $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) > build/signoff-steps/$$step.log 2>&1; \
+	      echo $$? > build/signoff-steps/$$step.rc; \
+	  done ) & \
+	wait
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "==== $$step"; tail -15 build/signoff-steps/$$step.log; \
