@@ -17,9 +17,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/5_2_detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} { error "detail_route: unrouted nets remain" }
 report_design_area
+write_db $build/5_2_routed.odb
 
 # Fill takes no decap, since decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes the filler of its neighbours' threshold voltage, so all three are given.
+set fillers {}
+foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -54,7 +54,9 @@ if {$setup < 0 || $hold < 0 || $slew || $capacitance} {
     puts "eco: $touched nets rerouted"
     global_route -end_incremental
     detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    set fillers {}
+    foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+    filler_placement $fillers
     check_placement -verbose
     global_connect
 } else {
