@@ -174,8 +174,9 @@ FINAL_CHECKS = CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_
 	CLOCK_SPEF=$(VIEWS_DIR)/boundary_handler.spef POWER_DB=$(FINAL_DB) \
 	POWER_SPEF=$(VIEWS_DIR)/boundary_handler.spef
 .PHONY: signoff signoff-run
+SIGNOFF_ARGS ?=
 signoff-run: gds views
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) gds views routed-image
