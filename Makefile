@@ -96,9 +96,11 @@ $(BUILD_DIR)/5_2_detail_route.odb: $(BUILD_DIR)/5_1_global_route.odb $(STAMPS)/d
 	$(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) flow/detail_route.tcl \
 		-log $(BUILD_DIR)/5_2_detail_route.log
 
-# The ECO stage writes final.odb and final.def, and leaves them as routed when nothing fails.
+# The ECO stage writes final.odb and final.def, and leaves them as routed when nothing fails
+# or when ECO_REPAIR is 0.
+ECO_REPAIR ?= 1
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_detail_route.odb $(STAMPS)/eco.hash
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
+	ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
 		-log $(BUILD_DIR)/6_1_eco.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(STAMPS)/gds.hash

@@ -14,7 +14,11 @@ set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $setup $hold $slew $capacitance]
 
-if {$setup < 0 || $hold < 0 || $slew || $capacitance} {
+# ECO_REPAIR=0 writes the routed database as it is, with its misses reported above.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {!$repair} {
+    puts "eco: repair skipped (ECO_REPAIR=0)"
+} elseif {$setup < 0 || $hold < 0 || $slew || $capacitance} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -53,7 +57,23 @@ if {$setup < 0 || $hold < 0 || $slew || $capacitance} {
     }
     puts "eco: $touched nets rerouted"
     global_route -end_incremental
-    detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
+
+    # The router can stop with DRT-1231 on a pin of a net that was not touched. That net
+    # loses its wires too, and the route is run again.
+    for {set attempt 1} {[catch {detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1} message]} {incr attempt} {
+        set log [open $build/6_1_eco.log]
+        set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $found]} {
+            error "eco: detailed route failed ($message)"
+        }
+        set pin_name [lindex $found end]
+        set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+        puts "eco: DRT-1231 on $pin_name, net [$net getName] routed again"
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+    }
     set fillers {}
     foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
     filler_placement $fillers

@@ -6,3 +6,5 @@ place-4,detail_place,89.6,0.0,7.1,global route not run,not routed,6182,51.5
 route-1,cts (stopped in hold repair),6.7,0.0,-75.5,global route not run,not routed,not written,not written
 route-2,global_route,8.2,0.0,1.6,0,detailed route not finished,7469,56
 route-3,cts (global route stopped in repair),10.3,0.0,2.8,0,not routed,7333,56
+route-4,global_route (detailed route stopped at 60% of its first pass),41.4,0.0,1.3,0,8773 markers in the first pass when stopped,7118,55
+route-5,detail_route,28.4 (extracted before ECO),0.0,-2.2 (extracted before ECO),0,0 markers after 4 passes,7118,55
