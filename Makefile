@@ -169,7 +169,8 @@ clean:
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off run and the own
 # checks on the final database. The own checks run beside the sign-off command, and each
-# step's verdict is kept, so that one failure does not hide another.
+# step's verdict is kept, so that one failure does not hide another. Only one make at a time
+# may look at the stages, since each rewrites the stamps.
 SIGNOFF_STEPS = signoff-run scan-shift four-state stalled-power vt-share utilization clock-tree
 FINAL_DB = $(BUILD_DIR)/final.odb
 FINAL_CHECKS = CHECK_DB=$(FINAL_DB) UTILIZATION_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
@@ -184,7 +185,7 @@ signoff:
 	$(MAKE) gds views routed-image
 	@mkdir -p build/signoff-steps
 	@rm -f build/signoff-steps/*.rc
-	@( $(MAKE) --no-print-directory signoff-run > build/signoff-steps/signoff-run.log 2>&1; \
+	@( $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-steps/signoff-run.log 2>&1; \
 	   echo $$? > build/signoff-steps/signoff-run.rc ) & \
 	( for step in $(filter-out signoff-run,$(SIGNOFF_STEPS)); do \
 	      $(MAKE) --no-print-directory $$step $(FINAL_CHECKS) > build/signoff-steps/$$step.log 2>&1; \

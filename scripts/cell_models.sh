@@ -22,6 +22,8 @@ yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /
     || fail "see $out/cells.log"
 
 # taps and fill have no Liberty view and no function
-for cell in TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L; do
-    echo "module $cell; endmodule"
+for vt in L R SL; do
+    for cell in TAPCELL FILLER FILLERxp5; do
+        echo "module ${cell}_ASAP7_75t_$vt; endmodule"
+    done
 done > "$out/physical_cells.v"
