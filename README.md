@@ -5,47 +5,55 @@ processor. It takes one 4,096-pixel segment of a TDI sensor line, 16 pixels a
 cycle at 1.0 GHz, tracks the cell-to-cell periodicity along the line, and
 gives every pixel a two-sided, one-sided or die-to-die reference for the
 defect detector. It is one flat ASAP7 macro, `boundary_handler`, with about
-41,700 cells and four 256 x 128 SRAMs (two boundary maps and two reference
-buffers).
+41,500 cells at synthesis and four 256 x 128 SRAMs (two boundary maps and two
+reference buffers).
 
-![placed layout, run place-2](runs/placed.png)
+![routed layout, M2 to M7, run route-5](runs/routed.png)
 
 The documents in doc/ are the *Boundary handler specification* with its
 floorplan and clocking, the *Boundary handler interface* with the ports and
 registers, and the *Design review* table with the tests that cover each
 finding. The run records are in runs/.
 
-**Status: not signed off.** The design is placed, and the clock tree and
-global route run (run route-3: +10.3 ps setup and +2.8 ps hold at the tree;
-run route-2: no global-route overflow). Detailed routing has not finished
-yet, so there is no routed database or GDS. One level is hardened, so its
-timing is flat.
+**Status: not signed off.** The design is routed and streamed, and the whole sign-off run
+has been made on it (run signoff-1 at commit ec5bcdc): 24 checks pass, and
+ir, slack, clocks and electrical fail, each listed in `signoff/pending` with
+its figure. The final database is the routed one without the hold ECO,
+whose detailed route stopped with DRT-1231. One level is hardened, so its timing
+is flat: the sign-off timing of this block is the flat timing.
+
+**RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from commit 23622a0 unless marked. Placed timing is at SS
-(0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 30 ps of
-uncertainty, ideal clocks and placement parasitics. It rests on the
-typical-only SRAM Liberty view with a 10% derate, so every slack is an
-estimate.
+Figures come from run route-5 (commit 67e7923 for the flow, the frozen
+RTL of commit 34d3b98) and its sign-off run signoff-1 (commit ec5bcdc),
+unless marked. Timing is sign-off's, at SS (0.63 V, 100 C) and FF with
+extracted parasitics, 5% OCV and 30 ps setup and 10 ps hold uncertainty. It
+rests on the typical-only SRAM Liberty view with a 10% derate, so every
+slack involving an SRAM is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | setup WNS +89.6 ps, TNS 0 (placed) | place-4 |
-| hold | SS and FF | +7.1 ps at SS (placed, ideal clocks); FF not run | place-4 |
-| shift mode | 100 MHz | setup WNS +723.8 ps (placed) | place-4 |
-| throughput | 256 cycles a line | 256 | bench `workload` |
-| stall response | at most 3 groups | 3 | bench `workload` |
-| cells | about 48,000 | 41,683 synthesized at LANES = 16 | place-4 |
-| outline | 3:2, 48% start | 187.00 x 123.93 um core, 48.1% at floorplan | place-4 |
-| SRAMs, pins, M7 reservation, chains | plan | 51 of 51 floorplan items pass | place-4 |
-| SLVT share | at most 32% | 7.5% of placed cells (`make vt-share`) | place-4 |
-| testbench | passes on RTL | 9 of 9 runs pass, mutants 28 of 30 and 16 of 20 caught | sign-off function run on the bench of commit f50e3fb |
-| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | place-4 |
-| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | commit 379dafc |
-| static IR drop | 3% per rail | not run | |
-| stalled power | at most 18% of full load | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| core clock | 1.0 GHz at SS and FF | setup WNS +28.4 ps, TNS 0 | signoff-1 |
+| hold | SS and FF | -2.2 ps at FF, 5 of 19,337 endpoints (open) | signoff-1 |
+| slew | Liberty and SDC limits | 2 pins at 0.328 and 0.324 ns against 0.32 ns (open) | signoff-1 |
+| clock tree | port skew 50 ps, clock slew 60 ps (sign-off); skew 100 / 70 ps at SS / FF (specification) | port skew 61.3 ps, clock slew 96.2 ps, skew 125.3 / 94.9 ps (open) | signoff-1 |
+| throughput | 256 cycles a line | 256 | signoff-1 bench |
+| stall response | at most 3 groups | 3 | signoff-1 bench |
+| cells | about 48,000 | 41,473 synthesized at LANES = 16, 46,887 placed | signoff-1 |
+| outline | 3:2, 48% start | 187.38 x 124.20 um core, 54.2% final | signoff-1 |
+| layers | M1 to M7 signal, M8 and M9 power | routing check passes, 0 router markers | signoff-1 |
+| SLVT share | at most 32% | 8.5% (`make vt-share`) | signoff-1 |
+| static IR drop | 3% per rail | 18.9% VDD, 27.0% VSS (open) | signoff-1 |
+| stalled power | at most 18% of full load | 7.2% (2.50 of 34.76 mW at TT, `make stalled-power`) | signoff-1 |
+| power, full load | | 70.1 mW with SRAMs at TT | signoff-1 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass (drc on 50 of 247 windows) | signoff-1 |
+| testbench | passes on RTL and netlists | bench and gatesim pass, mutants 28 of 30 and 16 of 20, coverage 99.2% of lines and 98.6% of branches | signoff-1 |
+| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | signoff-1 |
+| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | signoff-1 |
+| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | signoff-1 |
 
 `LANES` is 16, the most that the SRAM word allows, because synthesis at 16
 lanes gives fewer cells than the estimate of 48,000.
@@ -53,18 +61,31 @@ lanes gives fewer cells than the estimate of 48,000.
 ## What is closed and open
 
 Closed: the specification and interface description, the reference model,
-the full-size RTL of every unit, the self-checking testbench with mutants,
-the bench at LANES = 12, constraints for both modes, the flow from synthesis
-to detailed placement with scan chains on a floorplan that the floorplan
-check holds to its targets, and the project's own scan shift, four-state and
-Vt checks. The run record *Own checks seen failing* shows each of them
-failing on a bad input.
+the full-size RTL (frozen), the self-checking testbench with mutants and
+coverage, the bench at LANES = 12, constraints for both modes, and the flow
+from synthesis through scan, floorplan, grid, placement, clock tree, global
+and detailed route, ECO stage and GDS, with the hand-off views and the own
+checks. After the clock tree the scan chains are ordered by clock leaf,
+which cut the hold buffers from 6,628 to 2,398 (runs route-4 and route-5).
 
-Open, and listed in `signoff/pending`: detailed routing, the ECO and GDS
-stages on routed data, the hand-off views, the whole sign-off run, coverage, and the stalled-power
-ratio. Six mutants survive the bench, although the bars are met (28 of 30
-and 16 of 20 caught). None of them changes a port under a legal input that
-the bench can reach:
+Open, and listed in `signoff/pending` with their figures:
+
+- hold at FF (-2.2 ps) and two slew misses. The ECO stage repairs both on
+  the routed database, but its detailed route stopped with DRT-1231 on an
+  untouched net. The stage now routes such a net again, which has not been
+  run on real data.
+- static IR drop of 18.9% and 27.0% against 3%, not yet analysed.
+- the clock tree: port register skew, clock slew at TT and the own skew
+  limits, all from two SRAMs hung on an upper tree net. A trial with leaf
+  nets only is recorded in run route-5.
+- the locked cell limit of 96,000 against the requirements' 48,000.
+
+`make signoff` has run to its end in the build directory (run signoff-1)
+but not yet from a clean checkout, and the scan shift and stalled-power
+steps of that run were repeated by their scripts after a fix to the cell
+models (run record *signoff-1*). Six mutants survive the bench, although the
+bars are met. None of them changes a port under a legal input that the bench
+can reach:
 
 - a reset term of the control `enable_q` copy, which only enables registers
   that are in reset or hold their inputs at that edge
@@ -78,6 +99,17 @@ the bench can reach:
 - the reset value of the request guard in the register port, which a reset
   of the minimum length always leaves cleared
 
+## Hand-off views
+
+`make views` writes the hand-off views to build/boundary_handler/views/ with
+flow/views.tcl: an abstract LEF whose M7 obstructions leave the reserved bands
+free, SS and FF Liberty models each written in a session with that corner
+alone from the func constraints without a driving cell, the netlist without
+physical-only cells, one SPEF and the SDC of both modes. The models rest on
+the typical-only SRAM Liberty view and hold no OCV or SRAM derate, and their
+parasitics come from the platform's single-corner extraction rules, so every
+figure taken from them is an estimate. The GDS is build/boundary_handler/final.gds.
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), Yosys,
@@ -88,19 +120,27 @@ a sign-off.
 ## Use
 
     make place             # synthesis to detailed placement, databases in build/boundary_handler
-    make route gds         # clock tree, global and detailed route, ECO, GDS (over an hour)
+    make route gds         # clock tree, global and detailed route, ECO, GDS (about two hours)
+    make views             # the hand-off views
+    make signoff           # all of the above, the whole sign-off run and the own checks
     make check-floorplan   # the floorplan and scan check on the placed database
-    make function          # signoff: lock, design, bench and mutants
+    make function          # signoff: lock, design, bench, mutants and coverage
     make early             # signoff --early on the placed database
     make lanes12           # the testbench on the design built at LANES = 12
+
+The own checks of `make signoff` are `scan-shift`, `four-state`,
+`stalled-power`, `vt-share`, `utilization` and `clock-tree`, each a make
+target of its own. The run record *Own checks seen failing* shows each of
+them failing on a bad input.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-A trial of `.ci/run` from a clean clone of commit 226ee08 with an empty
-HOME took 13 minutes on 8 threads. Its 12-lane bench failed on a stimulus
-that assumed 16 lanes, which commit e45ee61 corrects.
+A trial of `.ci/run` from a clean clone of commit beff5ae with an empty
+HOME passed all 8 steps in 12.5 minutes on 8 threads.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
-(default 8) pins the thread count of the flow.
+(default 8) pins the thread count of the flow and `ROUTE_CORES` (default 12)
+that of the detailed route. Rebuilt at the same counts, the tree database of
+run route-5 came out byte for byte the same.
