@@ -195,11 +195,11 @@ port budgets count from the mean clock arrival at the registers, so the SDC
 is read again once the tree is built and before timing repair at SS and FF
 together.
 
-In run route-3 the mean register latency is 277 ps at SS and 166 ps at FF
-for ``clk``, and the cluster means lie within 297 to 346 ps at SS, 90% of
-them under 323 ps. About 6,600 hold buffers are added, almost all on the
-scan paths from one register's output to the next one's scan input, because
-``scan_en`` is left free in the flow so that shift paths get hold repair.
+In run route-5 the mean register latency of ``clk`` is 300 ps at SS and
+182 ps at FF before repair, and timing repair at the tree adds 2,398 hold
+buffers for 1,213 endpoints, against 6,628 buffers in run route-3 before
+the chains were ordered by leaf. The tree misses its skew limits,
+because two map SRAMs took a net two levels above the leaves.
 
 The built tree is held to the limits below at each corner, with the latency
 of a register taken midway between its early and late arrival. A skew of
