@@ -137,8 +137,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-A trial of `.ci/run` from a clean clone of commit beff5ae with an empty
-HOME passed all 8 steps in 12.5 minutes on 8 threads.
+A trial of `.ci/run` from a clean clone of commit d9b9c0f with an empty
+HOME passed all 8 steps in 13 minutes on 8 threads.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
 (default 8) pins the thread count of the flow and `ROUTE_CORES` (default 12)
