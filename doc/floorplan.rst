@@ -123,7 +123,7 @@ M1     vertical    0.018 um  0.54 um      rails under the rows
 M2     horizontal  0.018 um  0.54 um      rails under the rows
 M5     vertical    0.12 um   5.4 um       straps, also across every SRAM
 M6     horizontal  0.288 um  5.4 um       straps
-M7     vertical    0.544 um  12.288 um    steps from M6 up to M8 only
+M7     vertical    0.288 um  12.288 um    steps from M6 up to M8 only
 M8     horizontal  1.6 um    10.8 um      mesh
 M9     vertical    1.6 um    12.288 um    mesh and block pins
 =====  ==========  ========  ===========  ===========================================

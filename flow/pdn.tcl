@@ -24,7 +24,12 @@ set bands [lsort -integer -index 0 $bands]
 lassign [lindex $bands 0] band_left band_right
 set period [expr {([lindex $bands 1 0] - $band_left) / double($dbu)}]
 set band_width [expr {($band_right - $band_left) / double($dbu)}]
-set m7_width 0.544
+# pdngen drops an M7 strap of 0.544 um beside the reservation bands, though the gap leaves it
+# 0.256 um each side, and kept one strap of 0.16 um of each net near the middle of the core.
+# All of the core current then passed through that one M7 strap, and the static drop was
+# 18.9% on VDD and 27.0% on VSS (run route-5). Straps of 0.288 um, the next width in the
+# layer's width table, are kept in every eighth gap.
+set m7_width 0.288
 set m7_spacing [expr {$period - $m7_width}]
 set gap_centre [expr {$band_right / double($dbu) + ($period - $band_width) / 2}]
 while {$gap_centre - $m7_width / 2 < $core_x} { set gap_centre [expr {$gap_centre + $period}] }
