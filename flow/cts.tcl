@@ -53,13 +53,183 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 
+proc tree_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# clock wire estimates after the tree
+# Against the extracted arrivals of run route-5, the M5 wire estimate that builds the tree
+# is right on the mean but misses single registers by -28 to +49 ps (11.8 ps standard
+# deviation), while the platform's clock wire estimate is 22.7 ps slow on the mean and
+# follows the registers more closely (9.8 ps, -51 to +7 ps). The edits below balance leaves
+# against each other, so they use the platform's estimate: under the M5 estimate the latest
+# gated leaves looked on time, and global routing then found them 60 ps late, with setup at
+# -68 ps and hold at -97 ps (trial of this stage).
+source $::platform/setRC.tcl
+
+# leaf buffers at their registers
+# The tree builder leaves the leaf buffers of the gated trees at the branch points of an
+# H-tree, up to 40 um from the registers that they drive, and a BUFx16f driving such a star
+# of long wires gave 61 to 87 ps of clock slew at TT (run route-5). Every buffer whose loads
+# are all register clock pins is moved to the centre of those registers, so that one wire of
+# its parent reaches it and its own wires are short.
+proc dummy_load {inst} {
+    if {[string match SDF* [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
+
+# The registers that a net clocks, or none if it drives anything else. The tree builder's
+# dummy loads, cells whose outputs drive nothing, are passed over.
+proc register_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [dummy_load [$iterm getInst]]} continue
+        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]
+                || [[$iterm getMTerm] getName] ne "CLK"} { return {} }
+        lappend loads [$iterm getInst]
+    }
+    return $loads
+}
+
+proc centre_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set relocated 0
+set relocated_length 0.0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [register_loads [$output getNet]]
+    if {[llength $loads] < 2} continue
+    lassign [centre_of $loads] x y
+    lassign [centre $inst] from_x from_y
+    set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+    if {$distance < 5.0} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr relocated
+    set relocated_length [expr {$relocated_length + $distance}]
+}
+puts [format "cts: %d leaf buffers moved to their registers, %.0f um in all" $relocated $relocated_length]
+detailed_placement
+
+# late gated trees
+# A gate with many registers spread wide gets a slower tree below it than its neighbours do:
+# the match unit's pair_clk[2] tree took 100 ps from its gate to its latest leaf against
+# about 60 ps for the others, and that leaf came 60 ps after the median register at SS,
+# past what the balance below can pad, since it only delays (trials of this stage). The
+# clock input of every gate whose latest leaf is more than 30 ps after the median is moved
+# to the net of the tree above it that is early by that much less 15 ps: the net whose load
+# nearest the gate arrives closest to that time, with 0.3 ps charged for every um from that
+# load to the gate. Two rounds are run, and the balance then pads the gate's early leaves.
+proc latest_leaf {gate} {
+    set latest ""
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        set registers [register_loads $net]
+        if {[llength $registers] == 0} continue
+        set sum 0.0
+        foreach inst $registers {
+            set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        }
+        set arrival [expr {$sum / [llength $registers]}]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    return $latest
+}
+
+proc nearest_load {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $load_x $load_y $iterm] }
+    }
+    return $best
+}
+
+set_propagated_clock [all_clocks]
+set upper_nets [tree_nets [[$block findBTerm clk] getNet]]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set moves {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set latest [latest_leaf $gate]
+        if {$latest eq "" || $latest - $median <= 30.0} continue
+        set clock_pin [$gate findITerm CLK]
+        set now [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+        set wanted [expr {$now - ($latest - $median - 15.0)}]
+        lassign [centre $gate] x y
+        set best ""
+        foreach net $upper_nets {
+            if {$net eq [$clock_pin getNet]} continue
+            set load [nearest_load $net $x $y]
+            if {$load eq ""} continue
+            lassign $load distance load_x load_y iterm
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set cost [expr {abs([get_property $pin arrival_max_rise] - $wanted) + 0.3 * $distance / double($dbu)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+        }
+        if {$best ne ""} { lappend moves $gate [lindex $best 1] [expr {$latest - $median}] }
+    }
+    foreach {gate net late} $moves {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts [format "cts: gate %s, latest leaf %.1f ps after the median, clock moved to %s" \
+            [$gate getName] $late [$net getName]]
+    }
+    puts [format "cts: late gates round %d, median register at %.1f ps at SS, %d gates moved" \
+        $round $median [expr {[llength $moves] / 3}]]
+    if {[llength $moves] == 0} break
+}
+
 # cluster balance
 # The tree builder sets the clock gates' arrivals from estimates of their subtrees, and the
 # gated clusters came out spread over about 75 ps at SS. The registers of every tree driver
 # are delayed towards the late clusters of their own clock by a chain of BUFx8 cells behind
 # the driver. Each of two rounds adds whole stages of about 25 ps without passing the
 # target, which is the 90th percentile so that a few late leaves do not raise the whole
-# tree. A chain takes only the register pins, so no other cluster moves with it.
+# tree. A chain takes only the register pins, so no other cluster moves with it, and small
+# clusters are padded too, since two registers hung on upper nets were the earliest. Its
+# buffers stand at the centre of those registers: placed at the driver, a last BUFx8 drove
+# wires of up to 40 um at 80 to 90 ps of clock slew at TT (run route-5).
 proc clock_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach port [$net getBTerms] { return [$port getName] }
@@ -91,7 +261,6 @@ for {set round 1} {$round <= 2} {incr round} {
     sta::worst_slack -max
     set latencies {}
     dict for {driver registers} [register_clusters $block] {
-        if {[llength $registers] < 4} continue
         set pins {}
         set sum 0.0
         foreach inst $registers {
@@ -100,22 +269,24 @@ for {set round 1} {$round <= 2} {incr round} {
             set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         }
         set port [clock_port [[[lindex $registers 0] findITerm CLK] getNet]]
-        dict set latencies $port $driver [list [expr {$sum / [llength $pins]}] $pins]
+        dict set latencies $port $driver [list [expr {$sum / [llength $pins]}] $pins \
+            [centre_of $registers]]
     }
     dict for {port clusters} $latencies {
         set sorted [lsort -real [lmap item [dict values $clusters] {lindex $item 0}]]
         set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
         set inserted 0
         dict for {driver item} $clusters {
-            lassign $item latency pins
-            set location [[$block findInst $driver] getLocation]
+            lassign $item latency pins location
             set count [expr {int(($target - $latency) / $buffer_delay)}]
             for {set i 0} {$i < $count} {incr i} {
                 incr inserted
                 set name clock_delay_${port}_${round}_$inserted
                 set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
                     -load_pins $pins -buffer_name $name -net_name $name]]
-                $buffer setLocation {*}$location
+                set master [$buffer getMaster]
+                $buffer setLocation [expr {[lindex $location 0] - [$master getWidth] / 2}] \
+                    [expr {[lindex $location 1] - [$master getHeight] / 2}]
                 $buffer setPlacementStatus PLACED
             }
         }
@@ -125,61 +296,110 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 detailed_placement
 
-# SRAM clock pins on the register tree
-# Each SRAM takes the net of the ungated tree whose arrival at SS best matches the mean
-# register latency, with 0.5 ps charged for every um of new wire, so that it is clocked
-# together with the registers that it talks to.
+# SRAM clocks on buffers of their own
+# An SRAM clock pin loads 25 fF. Hung straight on a net of the tree, the two map SRAMs took
+# an upper net with 85 um of new wire, which gave that net 96 ps of clock slew at TT and
+# slowed the leaves below it (run route-5). Each SRAM now has a BUFx12f of its own, whose
+# input taps the ungated tree at the load pin nearest the SRAM, so that the tree above gains
+# one input pin and a short wire. The registers near the map SRAMs are all gated, so the
+# nearest ungated leaf can be 80 um away, and a leaf's own arrival plus a buffer and that
+# wire came 42 ps after the register mean (trial of this stage). The tap is therefore
+# chosen by trial: the 24 nets whose nearest load is closest to the SRAM are each
+# connected in turn, and the one that clocks the SRAM nearest the mean register latency at
+# SS, with 0.2 ps charged for every um from the tap to the SRAM's clock pin, is kept.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc
 set target [mean_clock_arrival clk SS]
 
-proc tree_nets {root} {
-    set found {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-            }
-        }
-    }
-    return $found
-}
-
-set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {inst root} $srams {
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
+    set candidates {}
     foreach net [tree_nets [$block findNet $root]] {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} continue
-        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        if {$pin eq ""} continue
-        set arrival [get_property $pin arrival_max_rise]
-        lassign [centre [$driver getInst]] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-            set best_arrival $arrival
-            set best_distance $distance
-        }
+        set load [nearest_load $net $pin_x $pin_y]
+        if {$load ne ""} { lappend candidates [list $net {*}$load] }
     }
-    if {$best eq ""} { error "cts: no net of the $root tree for [$inst getName]" }
-    [$inst findITerm clk] connect $best
-    puts [format "cts: %s clock on %s, %.1f um away, %.1f ps against a mean of %.1f ps" \
-        [$inst getName] [$best getName] $best_distance $best_arrival $target]
+    if {[llength $candidates] == 0} { error "cts: no net of the $root tree for [$inst getName]" }
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 23]
+
+    set name clock_sram_[string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setPlacementStatus PLACED
+    set clock_pin [get_pins "[$inst getName]/clk"]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate tap distance x y iterm
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $tap
+        $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] \
+            [expr {$y - [$sram_buffer getHeight] / 2}]
+        estimate_parasitics -placement
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set cost [expr {abs($arrival - $target) + 0.2 * $distance / double($dbu)}]
+        puts [format "cts: %s on trial at %s, %.1f um away, %.1f ps" [$inst getName] [$tap getName] \
+            [expr {$distance / double($dbu)}] $arrival]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $arrival] }
+    }
+    lassign $best cost candidate arrival
+    lassign $candidate tap distance x y iterm
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] [expr {$y - [$sram_buffer getHeight] / 2}]
+    puts [format "cts: %s clock by %s on %s, %.1f um away, %.1f ps against a mean of %.1f ps" \
+        [$inst getName] $name [$tap getName] [expr {$distance / double($dbu)}] $arrival $target]
 }
+global_connect
+detailed_placement
+
+# clock slew
+# The specification holds every clock pin to sharp edges. Each tree buffer whose loads see
+# more than 45 ps of slew at SS, with placement estimates, is sized up one step, in up to
+# three rounds, since routed wires come out longer than the estimates.
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_roots {}
+foreach port {clk cfg_clk} { lappend clock_roots [[$block findBTerm $port] getNet] }
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_roots [[$inst findITerm GCLK] getNet] }
+}
+set clock_nets {}
+foreach root $clock_roots { lappend clock_nets {*}[tree_nets $root] }
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set stuck {}
+    foreach net $clock_nets {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set cell [$driver getInst]
+        set size [lsearch $sizes [[$cell getMaster] getName]]
+        if {$size < 0} continue
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        if {$slew <= 45.0} continue
+        if {$size == [llength $sizes] - 1} {
+            lappend stuck [format "%s %.1f ps" [$cell getName] $slew]
+            continue
+        }
+        replace_cell [get_cells [$cell getName]] [lindex $sizes [expr {$size + 1}]]
+        incr resized
+    }
+    puts "cts: clock slew round $round, $resized tree buffers sized up"
+    if {$resized == 0} break
+}
+foreach item $stuck { puts "cts: clock slew over 45 ps at SS on the largest buffer, $item" }
 detailed_placement
 estimate_parasitics -placement
 
