@@ -59,9 +59,18 @@ if {!$repair} {
     global_route -end_incremental
 
     # The router can stop with DRT-1231 on a pin of a net that was not touched. That net
-    # loses its wires too, and the route is run again.
-    for {set attempt 1} {[catch {detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1} message]} {incr attempt} {
-        set log [open $build/6_1_eco.log]
+    # loses its wires too, and the route is run again. The router's messages are copied to
+    # a file of their own, which is closed before it is read: the stage log had not been
+    # flushed when it was read, and the stage stopped without a retry (run eco-1).
+    proc route_eco {log} {
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc $::build/6_1_eco_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {$failed} { return $message }
+        return ""
+    }
+    for {set attempt 1} {[set message [route_eco $build/6_1_eco_route_$attempt.log]] ne ""} {incr attempt} {
+        set log [open $build/6_1_eco_route_$attempt.log]
         set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
         close $log
         if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $found]} {
