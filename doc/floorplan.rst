@@ -138,8 +138,18 @@ spacing rules of the DRC deck. The platform gives M8 and M9 no resistance,
 so any drop analysis in the flow must first give them the extraction rules'
 values (8.4e-3 for M8 and 8.9e-3 for M9) with ``set_layer_rc``.
 
-Static IR drop has not been analysed yet. It is judged after routing, with 6
-mW for each SRAM, against the specification's 3% per rail.
+Static IR drop is judged after routing, with 6 mW for each SRAM, against the
+specification's 3% per rail. In run route-5 the grid generator had dropped
+the M7 straps of 0.544 um beside the reservation bands and kept one strap of
+0.16 um of each net near the middle of the core, so all of the core current
+stepped down through it: the sign-off run signoff-1 read 18.9% on VDD and
+27.0% on VSS, lowest near the middle and highest at the edges. The straps are
+now 0.288 um, the next width of the layer's width table, and all 16 of each
+net are kept. On the placed database of run route-5 with the grid built again
+that way, OpenROAD's solver gave
+2.4% on VDD and 2.6% on VSS at 96.6 mW, with 6 mW for each SRAM and a default
+switching activity of 0.2; the sign-off figure on the routed database is
+still to come.
 
 Scan chains
 ~~~~~~~~~~~
@@ -184,22 +194,37 @@ register port. Both clocks are ideal up to placement.
 
 The tree is built with the wire resistance of M5 (about 19 ohm/um) in place
 of the platform's estimate, from BUFx4, BUFx8 and BUFx12 cells under a
-BUFx16 root. Each clock gate is first moved to the centre of its registers.
-The SRAM clock pins are taken off the tree builder's macro tree and each is
-joined to the net of the ungated tree whose arrival is nearest the mean
-register latency, with 0.5 ps charged for every um of new wire, so that the
-SRAMs are clocked with the registers that they talk to. Clusters that arrive
-early against the 90th percentile of their clock then get chains of BUFx8
-cells in front of their register pins, one stage for every whole 25 ps. The
-port budgets count from the mean clock arrival at the registers, so the SDC
-is read again once the tree is built and before timing repair at SS and FF
-together.
+BUFx16 root. Each clock gate is first moved to the centre of its registers,
+and the SRAM clock pins are taken off the tree builder's macro tree. The
+edits after the tree are then made in this order:
 
-In run route-5 the mean register latency of ``clk`` is 300 ps at SS and
-182 ps at FF before repair, and timing repair at the tree adds 2,398 hold
-buffers for 1,213 endpoints, against 6,628 buffers in run route-3 before
-the chains were ordered by leaf. The tree misses its skew limits,
-because two map SRAMs took a net two levels above the leaves.
+- A leaf buffer whose registers have their centre more than 20 um away gets
+  a BUFx12f at that centre, which takes over its register pins, so that the
+  register pins see sharp edges and the parent nets stay as built.
+- A gate whose latest leaf arrives more than 30 ps after the median register
+  is moved to an earlier net of the tree above it, chosen by the arrival of
+  that net's load nearest the gate.
+- Clusters that arrive early against the 90th percentile of their clock get
+  chains of BUFx8 cells in front of their register pins, one stage for every
+  whole 25 ps, placed at the centre of those registers.
+- Each SRAM gets a BUFx12f of its own. Its input taps one of the 24 ungated
+  nets whose nearest load is closest to the SRAM, chosen by trial as the one
+  that clocks the SRAM nearest the mean register latency, with 0.2 ps
+  charged for every um of wire. The tree above gains one input pin and a
+  short wire; an SRAM clock pin loads 25 fF.
+- Every tree buffer whose loads see more than 45 ps of slew at SS is sized
+  up one step, in up to three rounds.
+
+The port budgets count from the mean clock arrival at the registers, so the
+SDC is read again once the tree is built and before timing repair at SS and
+FF together.
+
+In run route-5, before these edits, the tree missed its limits: the two map
+SRAMs hung on a net two levels above the leaves with 85 um of new wire, and
+its leaves came late, and leaf buffers stood up to 40 um from their
+registers. Timing repair at the tree added 2,398 hold buffers
+for 1,213 endpoints, against 6,628 buffers in run route-3 before the chains
+were ordered by leaf.
 
 The built tree is held to the limits below at each corner, with the latency
 of a register taken midway between its early and late arrival. A skew of

@@ -71,22 +71,6 @@ proc tree_nets {root} {
     return $found
 }
 
-# clock wire estimates after the tree
-# Against the extracted arrivals of run route-5, the M5 wire estimate that builds the tree
-# is right on the mean but misses single registers by -28 to +49 ps (11.8 ps standard
-# deviation), while the platform's clock wire estimate is 22.7 ps slow on the mean and
-# follows the registers more closely (9.8 ps, -51 to +7 ps). The edits below balance leaves
-# against each other, so they use the platform's estimate: under the M5 estimate the latest
-# gated leaves looked on time, and global routing then found them 60 ps late, with setup at
-# -68 ps and hold at -97 ps (trial of this stage).
-source $::platform/setRC.tcl
-
-# leaf buffers at their registers
-# The tree builder leaves the leaf buffers of the gated trees at the branch points of an
-# H-tree, up to 40 um from the registers that they drive, and a BUFx16f driving such a star
-# of long wires gave 61 to 87 ps of clock slew at TT (run route-5). Every buffer whose loads
-# are all register clock pins is moved to the centre of those registers, so that one wire of
-# its parent reaches it and its own wires are short.
 proc dummy_load {inst} {
     if {[string match SDF* [[$inst getMaster] getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
@@ -120,8 +104,17 @@ proc centre_of {insts} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set relocated 0
-set relocated_length 0.0
+
+# leaf repeaters
+# The tree builder leaves the leaf buffers of the gated trees at the branch points of an
+# H-tree, up to 40 um from the registers that they drive, and a BUFx16f driving such a star
+# of long wires gave 61 to 87 ps of clock slew at TT (run route-5). Moving those leaves to
+# their registers lengthened the wires of their parents instead, and global routing then
+# read the leaves of one gate up to 120 ps apart (trials of this stage). So a leaf whose
+# registers have their centre more than 20 um away keeps its place and gets a BUFx12f at
+# that centre, which takes over its register pins; the parent nets stay as the tree
+# builder made them, and the balance below counts the added stage.
+set repeated 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
@@ -130,21 +123,22 @@ foreach inst [$block getInsts] {
     if {[llength $loads] < 2} continue
     lassign [centre_of $loads] x y
     lassign [centre $inst] from_x from_y
-    set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
-    if {$distance < 5.0} continue
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    incr relocated
-    set relocated_length [expr {$relocated_length + $distance}]
+    if {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu) <= 20.0} continue
+    set pins [lmap load $loads {get_pins "[$load getName]/CLK"}]
+    set name clock_repeater_[incr repeated]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+        -load_pins $pins -buffer_name $name -net_name $name]]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
 }
-puts [format "cts: %d leaf buffers moved to their registers, %.0f um in all" $relocated $relocated_length]
+puts "cts: $repeated leaf repeaters at their registers"
 detailed_placement
 
 # late gated trees
-# A gate with many registers spread wide gets a slower tree below it than its neighbours do:
-# the match unit's pair_clk[2] tree took 100 ps from its gate to its latest leaf against
-# about 60 ps for the others, and that leaf came 60 ps after the median register at SS,
-# past what the balance below can pad, since it only delays (trials of this stage). The
+# A gate with many registers spread wide can get a slower tree below it than its neighbours
+# do, and its latest leaf then comes after the median register by more than the balance
+# below can pad, since the balance only delays (up to 47 ps at SS in run route-6). The
 # clock input of every gate whose latest leaf is more than 30 ps after the median is moved
 # to the net of the tree above it that is early by that much less 15 ps: the net whose load
 # nearest the gate arrives closest to that time, with 0.3 ps charged for every um from that
@@ -303,7 +297,7 @@ detailed_placement
 # input taps the ungated tree at the load pin nearest the SRAM, so that the tree above gains
 # one input pin and a short wire. The registers near the map SRAMs are all gated, so the
 # nearest ungated leaf can be 80 um away, and a leaf's own arrival plus a buffer and that
-# wire came 42 ps after the register mean (trial of this stage). The tap is therefore
+# wire came 42 ps after the register mean (a trial of run route-6). The tap is therefore
 # chosen by trial: the 24 nets whose nearest load is closest to the SRAM are each
 # connected in turn, and the one that clocks the SRAM nearest the mean register latency at
 # SS, with 0.2 ps charged for every um from the tap to the SRAM's clock pin, is kept.

@@ -26,14 +26,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair only runs when the routed estimate misses, and its edits are routed incrementally.
+# Repair runs on the routed estimate, and its edits are routed incrementally. The detailed
+# route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the Liberty limit,
+# and an ECO after it reroutes the whole die at about 40 minutes a pass. So hold is repaired
+# here to 15 ps, and slew and capacitance to 10% inside their limits, leaving the detailed
+# route its own margin.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 15} {
     global_route -start_incremental
-    repair_design -verbose
+    repair_design -verbose -slew_margin 10 -cap_margin 10
     repair_timing -setup -verbose -repair_tns 100
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_timing -hold -hold_margin 15 -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing
