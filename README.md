@@ -22,6 +22,13 @@ its figure. The final database is the routed one without the hold ECO,
 whose detailed route stopped with DRT-1231. One level is hardened, so its timing
 is flat: the sign-off timing of this block is the flat timing.
 
+**The flow has moved on since those figures.** The scripts now build a
+power grid with all of its M7 straps and a reworked clock tree (run
+route-6), which has reached global route with no overflow, +1.3 ps of setup
+and +12.6 ps of hold. Its detailed route and sign-off run have not been
+made yet, so `make` now builds a database that differs from the one that
+the figures below describe.
+
 **RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
@@ -70,14 +77,23 @@ which cut the hold buffers from 6,628 to 2,398 (runs route-4 and route-5).
 
 Open, and listed in `signoff/pending` with their figures:
 
-- hold at FF (-2.2 ps) and two slew misses. The ECO stage repairs both on
-  the routed database, but its detailed route stopped with DRT-1231 on an
-  untouched net. The stage now routes such a net again, which has not been
-  run on real data.
-- static IR drop of 18.9% and 27.0% against 3%, not yet analysed.
+- hold at FF (-2.2 ps) and two slew misses. Run eco-1 repaired both on the
+  routed database of route-5, but its detailed route covers the whole die at
+  about 40 minutes a pass and stopped in its third pass with DRT-1231; its
+  retry missed the pin name in an unflushed log, which is now fixed but not
+  yet run on the router. Global route repair now keeps 15 ps of hold and 10%
+  of slew in hand (run route-6), so that the ECO is rarely needed.
+- static IR drop of 18.9% and 27.0% against 3% (signoff-1). The cause, one
+  M7 strap of each net where 16 were asked for, is fixed; a solver run on the
+  placed database gave 2.4% and 2.6%, and the sign-off figure awaits the
+  routed database of route-6.
 - the clock tree: port register skew, clock slew at TT and the own skew
-  limits, all from two SRAMs hung on an upper tree net. A trial with leaf
-  nets only is recorded in run route-5.
+  limits of route-5. The SRAMs now have clock buffers of their own, far leaves
+  get repeaters and late gates move up the tree (run route-6, trial E); with
+  placement estimates the own check reads 86.2 / 93.0 ps of skew at SS / FF
+  and 37.5 ps of SRAM offset at SS, so the FF skew, FF insertion and SRAM
+  limits may still miss after routing.
+- the detailed route, views and whole sign-off run of route-6.
 - the locked cell limit of 96,000 against the requirements' 48,000.
 
 `make signoff` has run to its end in the build directory (run signoff-1)
