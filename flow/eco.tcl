@@ -3,7 +3,28 @@ open_stage 5_2_detail_route {SS FF}
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner {SS FF} { read_spef -corner $corner $build/5_2_detail_route.spef }
+set block [ord::get_db_block]
+
+# A net that has an instance's name breaks the SPEF: a reader resolves the net's nodes,
+# NAME:N, as pins of the instance and drops them with STA-1652, so the net loses its RC.
+# The clock tree stage names each SRAM's clock buffer and its output net alike, so the four
+# SRAM clock nets had no parasitics in the routed SPEF (run route-7). Such nets are renamed
+# here, before extraction, and the database and every later view keep the new names.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} { error "eco: ${name}_net exists already" }
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net, the name of an instance"
+}
+
+# The routed database is extracted again, since the SPEF of the detailed route names nets
+# as they were, and read once for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+file delete boundary_handler.totCap
+foreach corner {SS FF} { read_spef -corner $corner $build/6_1_eco.spef }
 
 # scan_en stays free, as in the repair before routing
 unset_case_analysis [get_ports scan_en]
@@ -14,12 +35,79 @@ set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $setup $hold $slew $capacitance]
 
+# Pins that break a slew or capacitance limit on the extracted parasitics, as reported.
+# A VIOLATED line that does not parse stops the stage.
+proc limit_violators {kind} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            error "eco: unparsed $kind line: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+# The next drive strength of a cell of the same function, threshold voltage and family, or
+# "" for none. Names are FUNCTIONxSTRENGTH_ASAP7_75t_VT, with p for a decimal point and an
+# f suffix for the fast buffers.
+proc strength {text} { return [expr {double([regsub {^\.} [string map {p .} $text] {0.}])}] }
+proc stronger_cell {name} {
+    if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> base drive fast vt]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+        set candidate [get_name $cell]
+        if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $candidate -> b d f v]} continue
+        if {$b ne $base || $f ne $fast || $v ne $vt} continue
+        set dont_use 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} { set dont_use 1 }
+        }
+        if {$dont_use || [strength $d] <= [strength $drive]} continue
+        if {$best eq "" || [strength $d] < [strength [lindex $best 1]]} { set best [list $candidate $d] }
+    }
+    return [lindex $best 0]
+}
+
+# repair_design sees a routed net through wire-load models (EST-0027), and left a slew
+# miss of 325 ps against 320 ps, from an AO21x1 driving 20 fF, as it was (run route-7). The
+# driver of each net with a slew or capacitance miss on the extracted parasitics is given
+# the next drive strength, up to three times, while the net keeps its parasitics.
+proc size_up_drivers {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins [concat [limit_violators max_slew] [limit_violators max_capacitance]]
+        if {![llength $pins]} { return }
+        set drivers {}
+        foreach name $pins {
+            set pin [get_pins $name]
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                lappend drivers [get_name [get_cells -of_objects $driver]]
+            }
+        }
+        foreach inst [lsort -unique $drivers] {
+            set cell [get_property [get_cells $inst] ref_name]
+            set stronger [stronger_cell $cell]
+            if {$stronger eq ""} {
+                puts "eco: $inst ($cell) has no stronger cell"
+                continue
+            }
+            replace_cell $inst $stronger
+            puts "eco: $inst $cell sized to $stronger"
+        }
+    }
+    set pins [concat [limit_violators max_slew] [limit_violators max_capacitance]]
+    if {[llength $pins]} { puts "eco: slew or capacitance misses remain at $pins" }
+}
+
 # ECO_REPAIR=0 writes the routed database as it is, with its misses reported above.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {!$repair} {
     puts "eco: repair skipped (ECO_REPAIR=0)"
 } elseif {$setup < 0 || $hold < 0 || $slew || $capacitance} {
-    set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
@@ -27,6 +115,7 @@ if {!$repair} {
     remove_fillers
     global_route -start_incremental
     repair_design -verbose
+    size_up_drivers
     repair_timing -setup -verbose -repair_tns 100 -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin 5 -verbose -skip_pin_swap -skip_buffer_removal
 
@@ -55,7 +144,15 @@ if {!$repair} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched }
         }
     }
-    puts "eco: $touched nets rerouted"
+    # The repair itself drops the wires of nets whose connections it changes, so the nets
+    # left to route are counted over the whole block (run route-7 read "0 nets rerouted"
+    # for six such nets).
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    }
+    puts "eco: wires of $touched nets of new or resized cells removed, $unrouted nets to route"
     global_route -end_incremental
 
     # The router can stop with DRT-1231 on a pin of a net that was not touched. That net
