@@ -5,11 +5,16 @@ read_sdc [file dirname [info script]]/../constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+foreach corner {SS FF} { read_spef -corner $corner $build/5_2_detail_route.spef }
+
 # A net that has an instance's name breaks the SPEF: a reader resolves the net's nodes,
 # NAME:N, as pins of the instance and drops them with STA-1652, so the net loses its RC.
 # The clock tree stage names each SRAM's clock buffer and its output net alike, so the four
-# SRAM clock nets had no parasitics in the routed SPEF (run route-7). Such nets are renamed
-# here, before extraction, and the database and every later view keep the new names.
+# SRAM clock nets have no parasitics in the routed SPEF, and none in this stage's timing
+# (792 warnings, run route-7). Such nets are renamed, so that the final database and the
+# views and sign-off extracted from it name them apart. The database is not extracted here:
+# extraction rewrites the wires, and a route started after it treated every net as new
+# (1.39 million markers in its first pass, then a crash, run route-7).
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$block findInst $name] eq "NULL"} continue
@@ -17,14 +22,6 @@ foreach net [$block getNets] {
     $net rename ${name}_net
     puts "eco: net $name renamed ${name}_net, the name of an instance"
 }
-
-# The routed database is extracted again, since the SPEF of the detailed route names nets
-# as they were, and read once for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_1_eco.spef
-file delete boundary_handler.totCap
-foreach corner {SS FF} { read_spef -corner $corner $build/6_1_eco.spef }
 
 # scan_en stays free, as in the repair before routing
 unset_case_analysis [get_ports scan_en]
@@ -103,8 +100,65 @@ proc size_up_drivers {} {
     if {[llength $pins]} { puts "eco: slew or capacitance misses remain at $pins" }
 }
 
+proc report_misses {when} {
+    set values [list [sta::worst_slack -max] [sta::worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $when {*}$values]
+    return $values
+}
+
+# A cell of the same function and drive in a faster threshold voltage has the same
+# footprint and pins, so the swap needs no new wire. The driver of each net with a slew or
+# capacitance miss takes the first faster flavour that clears the miss on the extracted
+# parasitics; a driver that none clears is put back.
+proc swap_faster_flavours {} {
+    set db [ord::get_db]
+    set drivers {}
+    foreach name [concat [limit_violators max_slew] [limit_violators max_capacitance]] {
+        set pin [get_pins $name]
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            lappend drivers [get_name [get_cells -of_objects $driver]]
+        }
+    }
+    foreach name [lsort -unique $drivers] {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $cell -> stem vt]} continue
+        set faster [dict get {R {L SL} L {SL} SL {}} $vt]
+        set cleared 0
+        foreach flavour $faster {
+            set candidate [$db findMaster $stem$flavour]
+            if {$candidate eq "NULL" || [$candidate getWidth] != [$master getWidth]} continue
+            $inst swapMaster $candidate
+            set pins [concat [limit_violators max_slew] [limit_violators max_capacitance]]
+            set left 0
+            foreach pin [get_pins -of_objects [get_cells $name]] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} continue
+                foreach other [get_pins -quiet -of_objects $net] {
+                    if {[get_full_name $other] in $pins} { set left 1 }
+                }
+            }
+            if {!$left} {
+                puts "eco: $name $cell swapped to $stem$flavour"
+                set cleared 1
+                break
+            }
+        }
+        if {!$cleared} {
+            $inst swapMaster $master
+            puts "eco: $name $cell kept, no faster flavour clears its miss"
+        }
+    }
+}
+
 # ECO_REPAIR=0 writes the routed database as it is, with its misses reported above.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair && ($slew || $capacitance)} {
+    swap_faster_flavours
+    lassign [report_misses "after threshold voltage swaps,"] setup hold slew capacitance
+}
 if {!$repair} {
     puts "eco: repair skipped (ECO_REPAIR=0)"
 } elseif {$setup < 0 || $hold < 0 || $slew || $capacitance} {
