@@ -148,8 +148,9 @@ now 0.288 um, the next width of the layer's width table, and all 16 of each
 net are kept. On the placed database of run route-5 with the grid built again
 that way, OpenROAD's solver gave
 2.4% on VDD and 2.6% on VSS at 96.6 mW, with 6 mW for each SRAM and a default
-switching activity of 0.2; the sign-off figure on the routed database is
-still to come.
+switching activity of 0.2. On the routed database of run route-7 the
+sign-off run signoff-2 read 1.18% on VDD and 2.29% on VSS, with the
+workload's activity and the supplies ideal at the M9 pin shapes.
 
 Scan chains
 ~~~~~~~~~~~
@@ -225,6 +226,18 @@ its leaves came late, and leaf buffers stood up to 40 um from their
 registers. Timing repair at the tree added 2,398 hold buffers
 for 1,213 endpoints, against 6,628 buffers in run route-3 before the chains
 were ordered by leaf.
+
+Routed with these edits (run route-7, sign-off run signoff-2), the tree
+passes the port register skew (41.7 ps against 50 ps) and its insertion
+limits, and misses the skew at both corners (108.2 ps at SS, 93.8 ps at FF),
+the SRAM offset at SS (33.0 ps) and the clock slew at TT on 6 register pins
+(78.3 ps against 60 ps). The latest registers hang on the cluster balance
+delay chains, whose stages were counted on placement estimates, and the
+earliest on gated leaves. One percent of the registers at each end spans
+the rest of the skew: the other 98% lie within 79 ps at SS and 69 ps at FF.
+The SRAM clock nets share their names with the SRAM clock buffers, which
+breaks a SPEF reader; the ECO stage renames those nets before the database
+is written.
 
 The built tree is held to the limits below at each corner, with the latency
 of a register taken midway between its early and late arrival. A skew of

@@ -8,59 +8,63 @@ defect detector. It is one flat ASAP7 macro, `boundary_handler`, with about
 41,500 cells at synthesis and four 256 x 128 SRAMs (two boundary maps and two
 reference buffers).
 
-![routed layout, M2 to M7, run route-5](runs/routed.png)
+![routed layout, M2 to M7, run route-7](runs/routed.png)
 
 The documents in doc/ are the *Boundary handler specification* with its
 floorplan and clocking, the *Boundary handler interface* with the ports and
 registers, and the *Design review* table with the tests that cover each
 finding. The run records are in runs/.
 
-**Status: not signed off.** The design is routed and streamed, and the whole sign-off run
-has been made on it (run signoff-1 at commit ec5bcdc): 24 checks pass, and
-ir, slack, clocks and electrical fail, each listed in `signoff/pending` with
-its figure. The final database is the routed one without the hold ECO,
-whose detailed route stopped with DRT-1231. One level is hardened, so its timing
-is flat: the sign-off timing of this block is the flat timing.
-
-**The flow has moved on since those figures.** The scripts now build a
-power grid with all of its M7 straps and a reworked clock tree (run
-route-6), which has reached global route with no overflow, +1.3 ps of setup
-and +12.6 ps of hold. Its detailed route and sign-off run have not been
-made yet, so `make` now builds a database that differs from the one that
-the figures below describe.
+**Status: not signed off.** `make signoff` has run from a clean clone to
+GDS, the hand-off views, the whole sign-off run and the own checks (run
+route-7, sign-off run signoff-2, on commit 95d3d3f for the flow). The clone
+was of commit 97d2882; the ECO stage stopped there, was changed twice, and
+was run again in the same clone, which redid that stage alone (run record
+*route-7*). That run ended SIGNOFF FAIL only because three pending rows
+(ir, slack, electrical) no longer had a failure under them; they are
+removed. Every other check passes but `clocks` (clock slew at TT on 6
+pins, pending), and the own clock tree check misses its skew and SRAM
+limits (pending). A whole sign-off run on the updated pending list has not
+been made. One level is hardened, so
+its timing is flat: the sign-off timing of this block is the flat timing.
 
 **RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run route-5 (commit 67e7923 for the flow, the frozen
-RTL of commit 34d3b98) and its sign-off run signoff-1 (commit ec5bcdc),
-unless marked. Timing is sign-off's, at SS (0.63 V, 100 C) and FF with
-extracted parasitics, 5% OCV and 30 ps setup and 10 ps hold uncertainty. It
-rests on the typical-only SRAM Liberty view with a 10% derate, so every
-slack involving an SRAM is an estimate.
+Figures come from run route-7 and its sign-off run signoff-2 (flow of
+commit 95d3d3f, the frozen RTL of commit 34d3b98). Timing is sign-off's, at
+SS (0.63 V, 100 C) and FF with extracted parasitics, 5% OCV and 30 ps setup
+and 10 ps hold uncertainty. It rests on the typical-only SRAM Liberty view
+with a 10% derate, so every slack involving an SRAM is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS and FF | setup WNS +28.4 ps, TNS 0 | signoff-1 |
-| hold | SS and FF | -2.2 ps at FF, 5 of 19,337 endpoints (open) | signoff-1 |
-| slew | Liberty and SDC limits | 2 pins at 0.328 and 0.324 ns against 0.32 ns (open) | signoff-1 |
-| clock tree | port skew 50 ps, clock slew 60 ps (sign-off); skew 100 / 70 ps at SS / FF (specification) | port skew 61.3 ps, clock slew 96.2 ps, skew 125.3 / 94.9 ps (open) | signoff-1 |
-| throughput | 256 cycles a line | 256 | signoff-1 bench |
-| stall response | at most 3 groups | 3 | signoff-1 bench |
-| cells | about 48,000 | 41,473 synthesized at LANES = 16, 46,887 placed | signoff-1 |
-| outline | 3:2, 48% start | 187.38 x 124.20 um core, 54.2% final | signoff-1 |
-| layers | M1 to M7 signal, M8 and M9 power | routing check passes, 0 router markers | signoff-1 |
-| SLVT share | at most 32% | 8.5% (`make vt-share`) | signoff-1 |
-| static IR drop | 3% per rail | 18.9% VDD, 27.0% VSS (open) | signoff-1 |
-| stalled power | at most 18% of full load | 7.2% (2.50 of 34.76 mW at TT, `make stalled-power`) | signoff-1 |
-| power, full load | | 70.1 mW with SRAMs at TT | signoff-1 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass (drc on 50 of 247 windows) | signoff-1 |
-| testbench | passes on RTL and netlists | bench and gatesim pass, mutants 28 of 30 and 16 of 20, coverage 99.2% of lines and 98.6% of branches | signoff-1 |
-| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | signoff-1 |
-| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | signoff-1 |
-| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | signoff-1 |
+| core clock | 1.0 GHz at SS and FF | setup WNS +34.1 ps at SS, TNS 0 | signoff-2 |
+| hold | SS and FF | +1.9 ps at FF, +16.4 ps at SS | signoff-2 |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst 316.7 ps against 320 ps | signoff-2 |
+| clock tree, sign-off | port register skew 50 ps, clock slew 60 ps | port skew 41.7 ps; clock slew at TT 78.3 ps on 6 of 9,353 pins (open) | signoff-2 |
+| clock tree, specification | skew 100 / 70 ps, insertion 400 / 260 ps, SRAM within 30 ps, at SS / FF | skew 108.2 / 93.8 ps (open), insertion 373.9 / 249.7 ps, SRAM 33.0 ps at SS (open) and 20.9 ps at FF (`make clock-tree`) | signoff-2 |
+| throughput | 256 cycles a line | 256 | signoff-2 bench |
+| stall response | at most 3 groups | 3 | signoff-2 bench |
+| cells | about 48,000 | 41,473 synthesized at LANES = 16; 38,611 at sign-off without buffers and ties, 50,692 standard cells in all | signoff-2 |
+| outline | 3:2, 48% start | 187.38 x 124.20 um core, 55.5% final | signoff-2 |
+| layers | M1 to M7 signal, M8 and M9 power | routing check passes, 0 router markers | signoff-2 |
+| SLVT share | at most 32% | 7.8% (`make vt-share`) | signoff-2 |
+| static IR drop | 3% per rail | 1.18% VDD, 2.29% VSS | signoff-2 |
+| stalled power | at most 18% of full load | 7.1% (2.60 of 36.56 mW at TT, `make stalled-power`) | signoff-2 |
+| power, full load | | 71.9 mW with SRAMs at TT | signoff-2 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass (drc on 50 of 247 windows) | signoff-2 |
+| testbench | passes on RTL and netlists | bench and gatesim pass, mutants 28 of 30 and 16 of 20, coverage 99.2% of lines and 98.6% of branches | signoff-2 |
+| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | signoff-2 |
+| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | signoff-2 |
+| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | signoff-2 |
+
+The sign-off figures of signoff-2 that `signoff run --record` wrote to
+runs/signoff.csv were lost in the clone before they were copied, so that
+file still holds those of signoff-1; the figures above are taken from the
+report of signoff-2 and its run record.
 
 `LANES` is 16, the most that the SRAM word allows, because synthesis at 16
 lanes gives fewer cells than the estimate of 48,000.
@@ -75,31 +79,38 @@ and detailed route, ECO stage and GDS, with the hand-off views and the own
 checks. After the clock tree the scan chains are ordered by clock leaf,
 which cut the hold buffers from 6,628 to 2,398 (runs route-4 and route-5).
 
+Closed since route-5: hold, slew and IR drop. The grid now keeps all of
+its M7 straps (1.18% and 2.29% of drop), global route repair keeps margins
+for the detailed route, and the ECO stage clears a slew miss by a faster
+threshold voltage of the same cell, with no new wire (run route-7).
+
 Open, and listed in `signoff/pending` with their figures:
 
-- hold at FF (-2.2 ps) and two slew misses. Run eco-1 repaired both on the
-  routed database of route-5, but its detailed route covers the whole die at
-  about 40 minutes a pass and stopped in its third pass with DRT-1231; its
-  retry missed the pin name in an unflushed log, which is now fixed but not
-  yet run on the router. Global route repair now keeps 15 ps of hold and 10%
-  of slew in hand (run route-6), so that the ECO is rarely needed.
-- static IR drop of 18.9% and 27.0% against 3% (signoff-1). The cause, one
-  M7 strap of each net where 16 were asked for, is fixed; a solver run on the
-  placed database gave 2.4% and 2.6%, and the sign-off figure awaits the
-  routed database of route-6.
-- the clock tree: port register skew, clock slew at TT and the own skew
-  limits of route-5. The SRAMs now have clock buffers of their own, far leaves
-  get repeaters and late gates move up the tree (run route-6, trial E); with
-  placement estimates the own check reads 86.2 / 93.0 ps of skew at SS / FF
-  and 37.5 ps of SRAM offset at SS, so the FF skew, FF insertion and SRAM
-  limits may still miss after routing.
-- the detailed route, views and whole sign-off run of route-6.
+- clock slew at TT, 78.3 ps against 60 ps on 6 register pins behind one
+  cluster balance delay chain (sign-off `clocks`).
+- the specification's clock tree limits: skew 108.2 ps at SS and 93.8 ps
+  at FF, and the SRAM clock 33.0 ps from the register mean at SS. The tree
+  designs of runs route-4 and route-5 and five trials in route-6 were each
+  taken at least to global route; trial E, routed as route-7, is the best,
+  with the figures above. The latest registers hang on delay chains counted on placement
+  estimates and the earliest on gated leaves; the middle 98% of the
+  registers lie within 79 ps at SS and 69 ps at FF.
 - the locked cell limit of 96,000 against the requirements' 48,000.
 
-`make signoff` has run to its end in the build directory (run signoff-1)
-but not yet from a clean checkout, and the scan shift and stalled-power
-steps of that run were repeated by their scripts after a fix to the cell
-models (run record *signoff-1*). Six mutants survive the bench, although the
+Weaknesses found on the way and not yet mended:
+
+- The clock tree stage names each SRAM clock buffer and its net alike. A
+  SPEF reader then drops the net's RC (STA-1652), so the ECO stage's own
+  timing lacks the four SRAM clock nets; the stage renames them, and the
+  final database, views and sign-off have them.
+- The detailed route stage's report, made with both corners loaded, reads
+  -40.05 ps of hold where the ECO stage and sign-off read +1.9 ps. Its
+  figure is not used, and the cause has not been looked into.
+- The ECO's resize and reroute path has not run on the router since it
+  stopped in run eco-1 (DRT-1231) and, after an extraction in the same
+  session, in run route-7.
+
+Six mutants survive the bench, although the
 bars are met. None of them changes a port under a legal input that the bench
 can reach:
 
@@ -159,4 +170,7 @@ HOME passed all 8 steps in 13 minutes on 8 threads.
 Stages are redone when the content of their inputs changes. `NUM_CORES`
 (default 8) pins the thread count of the flow and `ROUTE_CORES` (default 12)
 that of the detailed route. Rebuilt at the same counts, the tree database of
-run route-5 came out byte for byte the same.
+run route-5 came out byte for byte the same. In a clone in another folder
+the databases differ in their bytes, but every stage log up to the detailed
+route agreed with the working build's line for line, times and paths aside
+(run route-7).
