@@ -111,6 +111,15 @@ remove the row"); the rows were removed. The figures:
   247 windows), lvs, equiv, rtl, gatesim, bench, mutants and coverage pass.
 - size: 38,611 cells, buffers and ties aside.
 
+With those three rows removed, ``signoff run signoff/boundary_handler.toml
+-j 12 --record`` was run again in the clone on the same build (run
+signoff-3)::
+
+   SIGNOFF OPEN boundary_handler (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote runs/signoff.csv. The items and figures of its report equal
+those of signoff-2, apart from the RTL simulation time and the report paths.
+
 The own checks of ``make signoff`` on the same database:
 
 =================  ======  ==================================================

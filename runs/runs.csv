@@ -12,3 +12,4 @@ signoff-1,signoff (routed database as final),28.4,0.0,-2.2,0,0 router markers; D
 route-6,global_route (detailed route not run),1.3,0.0,12.6,0,not routed,13043 (design area),56
 route-7,detail_route and ECO (one threshold voltage swap; no reroute),34.1 (extracted),0.0,1.9 (extracted),0,0 markers after 6 passes,13043 (design area),56
 signoff-2,signoff (route-7 final database),34.1,0.0,1.9,0,0 router markers; DRC passed on 50 of 247 windows,7300,55.5
+signoff-3,signoff (route-7 final database; pending list updated),34.1,0.0,1.9,0,0 router markers; DRC passed on 50 of 247 windows,7300,55.5

@@ -21,11 +21,11 @@ route-7, sign-off run signoff-2, on commit 95d3d3f for the flow). The clone
 was of commit 97d2882; the ECO stage stopped there, was changed twice, and
 was run again in the same clone, which redid that stage alone (run record
 *route-7*). That run ended SIGNOFF FAIL only because three pending rows
-(ir, slack, electrical) no longer had a failure under them; they are
-removed. Every other check passes but `clocks` (clock slew at TT on 6
-pins, pending), and the own clock tree check misses its skew and SRAM
-limits (pending). A whole sign-off run on the updated pending list has not
-been made. One level is hardened, so
+(ir, slack, electrical) no longer had a failure under them. With those rows
+removed, the whole sign-off run was made again on the same build (run
+signoff-3) and ended `SIGNOFF OPEN boundary_handler (not signed off): 26
+passed; open: clocks`. The open item is the clock slew at TT on 6 pins; the
+own clock tree check misses its skew and SRAM limits. Both are pending. One level is hardened, so
 its timing is flat: the sign-off timing of this block is the flat timing.
 
 **RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
@@ -61,10 +61,8 @@ with a 10% derate, so every slack involving an SRAM is an estimate.
 | scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | signoff-2 |
 | control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | signoff-2 |
 
-The sign-off figures of signoff-2 that `signoff run --record` wrote to
-runs/signoff.csv were lost in the clone before they were copied, so that
-file still holds those of signoff-1; the figures above are taken from the
-report of signoff-2 and its run record.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in
+run signoff-3; they equal those of signoff-2.
 
 `LANES` is 16, the most that the SRAM word allows, because synthesis at 16
 lanes gives fewer cells than the estimate of 48,000.
