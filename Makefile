@@ -17,7 +17,7 @@ SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(DONT_U
 
 export BUILD_DIR NUM_CORES FLOW_HOME DONT_USE_CELLS
 
-.PHONY: all synth floorplan place check-floorplan image routed-image function early lanes12 ci clean FORCE
+.PHONY: all synth floorplan place check-floorplan image layout-image function early lanes12 ci clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when the
@@ -80,8 +80,8 @@ place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
 
 # clock tree, routing, ECO and stream
 .PHONY: route gds
-$(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/cts.tcl constraints/func.sdc))
-$(eval $(call stamp,global_route,flow/common.tcl flow/global_route.tcl constraints/func.sdc))
+$(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/cts.tcl constraints/func.sdc))
+$(eval $(call stamp,global_route,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stamp,detail_route,flow/common.tcl flow/detail_route.tcl constraints/func.sdc))
 $(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,gds,flow/gds.py))
@@ -119,9 +119,10 @@ image: $(BUILD_DIR)/3_3_detail_place.odb
 	$(OPENROAD) -exit -no_init flow/image.tcl -log $(BUILD_DIR)/image.log
 	IMAGE=runs/placed.png klayout -zz -r flow/image.py
 
-# picture of the routed layout
-routed-image: $(BUILD_DIR)/final.gds
-	IMAGE=runs/routed.png klayout -zz -r flow/routed_image.py
+# picture of the final layout for the README: SRAMs, cell density and M7 bands
+LAYOUT_DB ?= $(BUILD_DIR)/final.odb
+layout-image: $(LAYOUT_DB)
+	$(OPENROAD) -exit -no_init -python flow/layout_image.py $(LAYOUT_DB) runs/layout.png
 
 # sign-off groups that need only the sources
 SIGNOFF = signoff run signoff/boundary_handler.toml
@@ -182,7 +183,7 @@ signoff-run: gds views
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff:
-	$(MAKE) gds views routed-image
+	$(MAKE) gds views layout-image
 	@mkdir -p build/signoff-steps
 	@rm -f build/signoff-steps/*.rc
 	@( $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-steps/signoff-run.log 2>&1; \

@@ -10,6 +10,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# design transition limits (specification, Timing budgets): data 250 ps, a quarter of
+# the cycle and inside the Liberty tables' 320 ps index; clock 85 ps at SS, the slow
+# corner's equal of the 60 ps clock-pin limit at TT (SS/TT slew ratio 1.45)
+set_max_transition 250 [current_design]
+set_max_transition 85 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

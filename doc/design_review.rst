@@ -224,3 +224,202 @@ Second set of cases
      - An abort opens every stage clock gate for one cycle, as reset does,
        and clears the valid bits, the reference flags and the FIFO.
      - ``abort``
+
+Clock structure
+---------------
+
+The clock structure of the floorplan, the Transitions and hold paragraphs of
+the timing budgets, and the tree and global route stages that implement them
+were read against the clock tree limits, the clock slew at TT, the port
+register skew, hold and the scan chains. No run of this tree was available,
+so each case is worked from the plan, the SS, TT and FF LVT Liberty tables,
+and the figures of runs route-6, route-7 and signoff-2. All are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Equal level counts do not give equal delay. An ICGx1 stage takes
+       about 75 ps at SS with 11.5 fF and 40 ps of input slew, and a BUFx8
+       about 40 ps, so each gated branch starts about 35 ps late, and the
+       tool documents ``-balance_levels`` as an attempt at a similar level
+       count only. The balance after global routing is then the one lever
+       left. It sizes a leaf driver one step a round (BUFx8 to BUFx12f moves
+       about 12 ps at SS and 0.6 of that at FF), passes over a driver at
+       either end of its family without a message, and takes back a step
+       down that lifts the slew over 70 ps. For scale, the middle 98% of the
+       registers of run route-7 already spanned 69 ps at FF against 70 ps.
+     - serious
+     - Open. Run this tree to global route and record its histogram, then
+       add a lever for whole gated branches and log every driver left at a
+       family end.
+     - own clock tree check, not yet run on this tree
+   * - C2
+     - The 85 ps clock limit of the SDC and the 70 ps target at global
+       route scale the 60 ps TT limit by 1.45, which holds for a buffer's
+       own output (BUFx12f rise at 46 fF and 40 ps in, 53.6 ps at SS and
+       36.8 ps at TT). The wire's share of the slew at a far pin does not
+       scale, because ASAP7 has one RC set for every corner. A pin at 70 ps
+       at SS made of 40 ps from the driver and 57 ps from the wire (root sum
+       of squares) reads about 64 ps at TT, and a pin at 85 ps reads about
+       80 ps. No stage loads TT, and no OpenROAD repair acts on clock nets,
+       so the first TT figure comes from sign-off. Run signoff-2 read
+       78.3 ps at TT.
+     - serious
+     - Open. Load TT in the clock sizing after global routing and size
+       against 55 ps at TT on the routed estimate.
+     - sign-off clocks check
+   * - C3
+     - The SRAM tap is chosen by comparing the SRAM pin's late arrival,
+       which carries the 5% late derate, with a register mean taken midway
+       between early and late. At about 300 ps of latency the two differ by
+       about 15 ps, so the chosen tap clocks the SRAM about 15 ps early,
+       half the 30 ps limit, before any other error. The trial also runs
+       before the slew sizing of the tree stage, which then moves both the
+       SRAMs and the mean. Run signoff-2 read an SRAM 33.0 ps from the mean
+       at SS.
+     - serious
+     - Open. Take the SRAM latency midway between early and late, as the
+       balance and the check do, and choose the tap after the slew sizing.
+     - own clock tree check
+   * - C4
+     - Each SRAM clock buffer stands at its tap, so the SRAM clock pin
+       (25 fF, the largest clock load) sits at the far end of the whole
+       tap-to-SRAM wire, which the stage's own note puts at up to 80 um. On
+       M5 (19.3 ohm/um, 0.17 fF/um) such a wire with 25 fF has about 49 ps
+       of Elmore delay and a ramp near 100 ps at the pin, at every corner,
+       over 85 ps at SS and 60 ps at TT. The trial charges 0.2 ps per um and
+       never reads the slew at the SRAM pin, and sizing the buffer up cannot
+       shorten the wire.
+     - moderate
+     - Open. Reject a tap whose SRAM pin slew exceeds 70 ps at SS on the
+       estimate, or add a second buffer beside the SRAM.
+     - sign-off clocks and electrical checks
+   * - C5
+     - Sign-off holds every register on a port path within 50 ps of the
+       register mean at every corner, and the plan has no step or figure for
+       it. A skew of 100 ps at SS can be met with registers 100 ps from the
+       mean on one side. In run route-7 the latest register stood 71 ps
+       after the median at SS (373.9 against 303.2 ps) and 61 ps at FF, and
+       the port check passed at 41.7 ps only because no port register was
+       among them. Port registers stand at the west and east edges, the
+       farthest from a root at the north centre. After the reorder by clock
+       leaf, the last register of each chain drives ``scan_out`` as well and
+       is a port register on whatever leaf it lies.
+     - moderate
+     - Open. Print the port registers' offset in the latency histogram and
+       weight their leaves in the balance against 40 ps.
+     - sign-off clocks check
+   * - C6
+     - The tree stage still adds a BUFx12f at the registers of every leaf
+       whose registers lie more than 20 um away (82 leaves in run route-6,
+       trial E), and the plan no longer lists this step. A repeater adds
+       one stage, about 28 ps at SS and 17 ps at FF at 11.5 fF, to its own
+       leaf only, which undoes the equal level count. The stage's note says
+       that a later balance counts the added stage, and that balance has
+       been removed.
+     - moderate
+     - Open. Decide on the repeaters by one run with and one without them,
+       and state the choice and its reason in the plan.
+     - none yet
+   * - C7
+     - Hold is repaired to 15 ps at global route and must end at 5 ps. In
+       run route-6 that repair reached only 12.6 ps, and run route-7 ended
+       at 1.9 ps at FF, under the new 5 ps. The next run will therefore take
+       the ECO stage's resize and reroute path, which crashed in the first
+       try of run route-7 and has not run since. No check reads the 5 ps,
+       since sign-off passes hold at 0 ps.
+     - moderate
+     - Open. Repair hold to 20 ps at global route, and state which check,
+       if any, holds the final 5 ps.
+     - ECO stage log
+   * - C8
+     - The SDC now holds data nets to 250 ps. Run signoff-2 read a worst
+       data slew of 316.7 ps at SS against the Liberty's 320 ps, so the
+       route-7 database fails the electrical check under the new limit, and
+       the plan does not count the nets between 250 and 320 ps. Global
+       route repairs them to 225 ps, and those buffers are not in the four
+       points of utilization allowed for the tree and hold repair, which run
+       route-6 already exceeded (56% against 50.9% after placement).
+     - moderate
+     - Open. Count the nets over 225 ps at SS on the route-7 database and
+       add their repair to the utilization budget.
+     - sign-off electrical check
+   * - C9
+     - The tree stage repairs hold to 5 ps on placement estimates with the
+       tree as built, and the global route stage then moves every leaf
+       towards the mean for up to six rounds before it repairs hold again.
+       Buffers placed for the first tree stay, although the skew that they
+       cover may be gone. In run route-6, trial E, the two repairs added
+       2,120 and 3,403 hold buffers.
+     - moderate
+     - Open. Repair hold only after the balance at global route.
+     - global route log
+   * - C10
+     - The global route stage reads the SDC before any parasitics are
+       estimated, so ``at_mean_arrival`` picks as reference the register
+       nearest the mean of arrivals without wire. The balance then changes
+       the tree, and the SDC is not read again, so the port budgets of the
+       repair that follows count from a register whose offset from the mean
+       is not known. The plan asks for the SDC to be read again once the
+       tree is built.
+     - moderate
+     - Open. Read the SDC again after the balance and before repair at
+       global route.
+     - global route log
+   * - C11
+     - Every leaf found off the mean is sized in the same round, so the mean
+       moves and a leaf can overshoot and reverse. Sizing a leaf up adds
+       input load to its parent net, which slows its siblings and raises
+       that net's slew, and the slew sizing does not run again after the
+       balance. After six rounds the last state is kept, not the best.
+     - minor
+     - Open. Run the slew sizing after the balance and keep the round with
+       the least skew at FF.
+     - global route log
+   * - C12
+     - The SRAM limit is measured from the mean of all registers, while the
+       plan's reason for it concerns the SRAM's own paths, whose registers
+       can sit 50 ps from that mean within a 100 ps skew. The clock tree
+       check's comment says that the SRAMs are measured against the
+       registers that they talk to, which its code does not do.
+     - minor
+     - Open. Print each SRAM's offset from the mean of its own input and
+       output registers, and correct the comment.
+     - own clock tree check
+   * - C13
+     - Each clock gate is moved to the centre of its registers, up to 84 um
+       from its enable logic (the stage's own note), and its clock pin
+       arrives before its registers by its own stage and the levels below
+       it. The ``enable_q`` copies must reach the gates in one cycle without
+       a further stage, and the plan gives the clock gating check no budget.
+     - minor
+     - Open. Report the worst clock gating setup slack at SS in the tree
+       and global route logs.
+     - sign-off slack check
+   * - C14
+     - After the reorder by clock leaf, a chain starts at the register
+       nearest its scan input within the first leaf in name order and ends
+       in the last such leaf, so its ends are no longer near the north edge
+       as the Scan chains section states.
+     - minor
+     - Open. Start and end each chain on the leaves nearest its scan ports,
+       or correct the text.
+     - scan shift simulation, floorplan check
+   * - C15
+     - The plan states that one step of size moves a cluster by 2 to 10 ps
+       without naming a run, while the section's other figures come from run
+       place-2, which has no tree. The tree stage also reads four
+       environment variables (cluster size and diameter, level balance and
+       repeaters) that the plan does not mention, so a value left in a shell
+       changes the tree.
+     - minor
+     - Open. Name the run behind the step figure, and state the variables
+       and their defaults in the plan or remove them.
+     - none yet

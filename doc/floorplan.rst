@@ -189,55 +189,62 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk`` enters at the centre of the north edge and clocks 9,274 registers,
-the four SRAMs and 84 clock gates (``clock_gate``, ICGx1), each of which
-drives one gated cluster. ``cfg_clk`` clocks the 76 registers of the
-register port. Both clocks are ideal up to placement.
+the four SRAMs and 84 clock gates (``clock_gate``), each of which drives one
+gated cluster of 7 to 144 registers. ``cfg_clk`` clocks the 76 registers of
+the register port. Both clocks are ideal up to placement.
 
-The tree is built with the wire resistance of M5 (about 19 ohm/um) in place
-of the platform's estimate, from BUFx4, BUFx8 and BUFx12 cells under a
-BUFx16 root. Each clock gate is first moved to the centre of its registers,
-and the SRAM clock pins are taken off the tree builder's macro tree. The
-edits after the tree are then made in this order:
+The tree is built to be balanced by construction and is then trimmed on the
+global route estimate:
 
-- A leaf buffer whose registers have their centre more than 20 um away gets
-  a BUFx12f at that centre, which takes over its register pins, so that the
-  register pins see sharp edges and the parent nets stay as built.
-- A gate whose latest leaf arrives more than 30 ps after the median register
-  is moved to an earlier net of the tree above it, chosen by the arrival of
-  that net's load nearest the gate.
-- Clusters that arrive early against the 90th percentile of their clock get
-  chains of BUFx8 cells in front of their register pins, one stage for every
-  whole 25 ps, placed at the centre of those registers.
-- Each SRAM gets a BUFx12f of its own. Its input taps one of the 24 ungated
-  nets whose nearest load is closest to the SRAM, chosen by trial as the one
-  that clocks the SRAM nearest the mean register latency, with 0.2 ps
-  charged for every um of wire. The tree above gains one input pin and a
-  short wire; an SRAM clock pin loads 25 fF.
-- Every tree buffer whose loads see more than 45 ps of slew at SS is sized
-  up one step, in up to three rounds.
+- Each clock gate is moved to the centre of its registers, so that it roots
+  a short subtree of its own.
+- The SRAM clock pins are taken off the tree builder, which would otherwise
+  give them a macro tree balanced apart from the registers.
+- The tree builder works with the wire resistance of M5 (about 19 ohm/um)
+  in place of the platform's estimate, from BUFx4, BUFx8 and BUFx12f cells
+  under a BUFx16f root. It keeps the same number of buffer levels from the
+  root to every leaf, gated or not, and its leaf clusters hold at most 16
+  registers within 30 um, so that no leaf drives a long star of wires.
+- Each SRAM gets a BUFx12f of its own. Its input taps one of the 24 nets of
+  the ungated tree whose nearest load is closest to the SRAM, chosen by trial
+  on placement estimates as the one that clocks the SRAM nearest the mean
+  register latency at SS, with 0.2 ps charged for every um of wire. An SRAM
+  clock pin loads 25 fF.
+- Every tree buffer and clock gate whose loads see more than 45 ps of slew
+  at SS on placement estimates is sized up one step, in up to three rounds.
+  This also sizes each clock gate to its subtree.
+
+After global routing, on its parasitic estimate at SS and FF:
+
+- Every tree cell whose loads see more than 70 ps of slew at SS is sized up.
+  The SDC holds clock nets to 85 ps, and routed wires come out longer than
+  the estimate.
+- The leaf drivers (the tree buffers and clock gates that drive registers)
+  and the four SRAM clock buffers are sized one step at a time towards the
+  mean register latency, for up to six rounds. A cluster's offset is counted
+  at SS against the 100 ps skew limit and at FF against the 70 ps limit, and
+  an SRAM's against its 30 ps limit. One step of size moves a cluster by 2
+  to 10 ps. A step down that lifts the slew at its loads over 70 ps is taken
+  back.
+- The latency histogram of the registers at SS and FF is written to the
+  stage log before and after these edits and after timing repair, and the
+  trials of the tree are judged on it.
+
+Every net that the tree stage makes is named apart from its driving
+instance, since a SPEF reader takes a net that has an instance's name for
+that instance and drops its parasitics.
 
 The port budgets count from the mean clock arrival at the registers, so the
 SDC is read again once the tree is built and before timing repair at SS and
 FF together.
 
-In run route-5, before these edits, the tree missed its limits: the two map
-SRAMs hung on a net two levels above the leaves with 85 um of new wire, and
-its leaves came late, and leaf buffers stood up to 40 um from their
-registers. Timing repair at the tree added 2,398 hold buffers
-for 1,213 endpoints, against 6,628 buffers in run route-3 before the chains
-were ordered by leaf.
-
-Routed with these edits (run route-7, sign-off run signoff-2), the tree
-passes the port register skew (41.7 ps against 50 ps) and its insertion
-limits, and misses the skew at both corners (108.2 ps at SS, 93.8 ps at FF),
-the SRAM offset at SS (33.0 ps) and the clock slew at TT on 6 register pins
-(78.3 ps against 60 ps). The latest registers hang on the cluster balance
-delay chains, whose stages were counted on placement estimates, and the
-earliest on gated leaves. One percent of the registers at each end spans
-the rest of the skew: the other 98% lie within 79 ps at SS and 69 ps at FF.
-The SRAM clock nets share their names with the SRAM clock buffers, which
-breaks a SPEF reader; the ECO stage renames those nets before the database
-is written.
+The tree of runs route-5 to route-7 was built without level balance, and
+balanced afterwards by chains of whole 25 ps stages counted on placement
+estimates and by moving late gates up the tree. Routed (run route-7,
+sign-off run signoff-2), it missed the skew at both corners (108.2 ps at SS,
+93.8 ps at FF), the SRAM offset at SS (33.0 ps) and the clock slew at TT on 6
+register pins (78.3 ps against 60 ps). Its latest registers hung on the
+delay chains, which overshot once routed, and its earliest on gated leaves.
 
 The built tree is held to the limits below at each corner, with the latency
 of a register taken midway between its early and late arrival. A skew of

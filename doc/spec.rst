@@ -449,4 +449,27 @@ beside its pin, so each port budget holds only the pin-to-register wire and
 the input buffer. Each SRAM input needs about 35 ps more hold at FF, which one
 or two delay cells per input in the channel provide.
 
+The Liberty tables of the cells end at an input transition of 320 ps, and a
+data net that slow spends a third of the cycle in transition while its delay
+is read from the edge of the tables. Data nets are therefore held to 250 ps,
+a quarter of the cycle, at every corner. Clock nets are held to 85 ps, which
+is the SS equivalent of the 60 ps clock pin limit at TT, since the buffers'
+output transitions at SS are 1.45 times those at TT for the same load. Both
+limits stand in the SDC of each mode, so that every repair step and the
+electrical check read them.
+
+================================  ==========  ==========================
+Limit                             Value       Reason
+================================  ==========  ==========================
+Data transition, every corner     250 ps      a quarter of the cycle
+Clock transition, every corner    85 ps       60 ps at TT, scaled to SS
+Hold slack at sign-off, SS, FF    5 ps        top-level timing margin
+================================  ==========  ==========================
+
+Hold is closed with 5 ps of slack at SS and FF on extracted parasitics, since
+a flat timing run of the top reads a block's internal hold a few ps worse
+than the block alone. The flow repairs hold to 5 ps at the clock tree, to
+15 ps at global route, which leaves the detailed route room to move hold, and
+to 5 ps again in the ECO stage on the routed parasitics of each corner.
+
 .. include:: floorplan.rst

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 open_stage 3_3_detail_place {SS FF}
 source [file dirname [info script]]/netlist_walk.tcl
+source [file dirname [info script]]/clock_sizing.tcl
 set sdc [file dirname [info script]]/../constraints/func.sdc
 read_sdc $sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -49,27 +50,13 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+# Leaf clusters are bounded in size and diameter, so that no leaf drives a long star of
+# wires. Level balance gave the same tree as without it (trials of run route-8); the gated
+# trees are balanced by the pads below.
 repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
-
-proc tree_nets {root} {
-    set found {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-            }
-        }
-    }
-    return $found
-}
+    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets
 
 proc dummy_load {inst} {
     if {[string match SDF* [[$inst getMaster] getName]]} { return 0 }
@@ -105,58 +92,6 @@ proc centre_of {insts} {
 
 set dbu [$block getDbUnitsPerMicron]
 
-# leaf repeaters
-# The tree builder leaves the leaf buffers of the gated trees at the branch points of an
-# H-tree, up to 40 um from the registers that they drive, and a BUFx16f driving such a star
-# of long wires gave 61 to 87 ps of clock slew at TT (run route-5). Moving those leaves to
-# their registers lengthened the wires of their parents instead, and global routing then
-# read the leaves of one gate up to 120 ps apart (trials of this stage). So a leaf whose
-# registers have their centre more than 20 um away keeps its place and gets a BUFx12f at
-# that centre, which takes over its register pins; the parent nets stay as the tree
-# builder made them, and the balance below counts the added stage.
-set repeated 0
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set loads [register_loads [$output getNet]]
-    if {[llength $loads] < 2} continue
-    lassign [centre_of $loads] x y
-    lassign [centre $inst] from_x from_y
-    if {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu) <= 20.0} continue
-    set pins [lmap load $loads {get_pins "[$load getName]/CLK"}]
-    set name clock_repeater_[incr repeated]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
-        -load_pins $pins -buffer_name $name -net_name $name]]
-    set master [$buffer getMaster]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-}
-puts "cts: $repeated leaf repeaters at their registers"
-detailed_placement
-
-# late gated trees
-# A gate with many registers spread wide can get a slower tree below it than its neighbours
-# do, and its latest leaf then comes after the median register by more than the balance
-# below can pad, since the balance only delays (up to 47 ps at SS in run route-6). The
-# clock input of every gate whose latest leaf is more than 30 ps after the median is moved
-# to the net of the tree above it that is early by that much less 15 ps: the net whose load
-# nearest the gate arrives closest to that time, with 0.3 ps charged for every um from that
-# load to the gate. Two rounds are run, and the balance then pads the gate's early leaves.
-proc latest_leaf {gate} {
-    set latest ""
-    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
-        set registers [register_loads $net]
-        if {[llength $registers] == 0} continue
-        set sum 0.0
-        foreach inst $registers {
-            set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
-        }
-        set arrival [expr {$sum / [llength $registers]}]
-        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
-    }
-    return $latest
-}
 
 proc nearest_load {net x y} {
     set best ""
@@ -169,126 +104,64 @@ proc nearest_load {net x y} {
     return $best
 }
 
-set_propagated_clock [all_clocks]
-set upper_nets [tree_nets [[$block findBTerm clk] getNet]]
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set moves {}
-    foreach gate [$block getInsts] {
-        if {![string match ICG* [[$gate getMaster] getName]]} continue
-        set latest [latest_leaf $gate]
-        if {$latest eq "" || $latest - $median <= 30.0} continue
-        set clock_pin [$gate findITerm CLK]
-        set now [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-        set wanted [expr {$now - ($latest - $median - 15.0)}]
-        lassign [centre $gate] x y
-        set best ""
-        foreach net $upper_nets {
-            if {$net eq [$clock_pin getNet]} continue
-            set load [nearest_load $net $x $y]
-            if {$load eq ""} continue
-            lassign $load distance load_x load_y iterm
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set cost [expr {abs([get_property $pin arrival_max_rise] - $wanted) + 0.3 * $distance / double($dbu)}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
-        }
-        if {$best ne ""} { lappend moves $gate [lindex $best 1] [expr {$latest - $median}] }
-    }
-    foreach {gate net late} $moves {
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts [format "cts: gate %s, latest leaf %.1f ps after the median, clock moved to %s" \
-            [$gate getName] $late [$net getName]]
-    }
-    puts [format "cts: late gates round %d, median register at %.1f ps at SS, %d gates moved" \
-        $round $median [expr {[llength $moves] / 3}]]
-    if {[llength $moves] == 0} break
-}
-
-# cluster balance
-# The tree builder sets the clock gates' arrivals from estimates of their subtrees, and the
-# gated clusters came out spread over about 75 ps at SS. The registers of every tree driver
-# are delayed towards the late clusters of their own clock by a chain of BUFx8 cells behind
-# the driver. Each of two rounds adds whole stages of about 25 ps without passing the
-# target, which is the 90th percentile so that a few late leaves do not raise the whole
-# tree. A chain takes only the register pins, so no other cluster moves with it, and small
-# clusters are padded too, since two registers hung on upper nets were the earliest. Its
-# buffers stand at the centre of those registers: placed at the driver, a last BUFx8 drove
-# wires of up to 40 um at 80 to 90 ps of clock slew at TT (run route-5).
-proc clock_port {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach port [$net getBTerms] { return [$port getName] }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq ""} break
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    error "cts: no clock port above [$net getName]"
-}
-
-proc register_clusters {block} {
-    set clusters {}
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict lappend clusters [[$iterm getInst] getName] $inst }
-        }
-    }
-    return $clusters
-}
-
-set buffer_delay 25.0
-set_propagated_clock [all_clocks]
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack -max
-    set latencies {}
-    dict for {driver registers} [register_clusters $block] {
-        set pins {}
-        set sum 0.0
-        foreach inst $registers {
-            set pin [get_pins "[$inst getName]/CLK"]
-            lappend pins $pin
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        }
-        set port [clock_port [[[lindex $registers 0] findITerm CLK] getNet]]
-        dict set latencies $port $driver [list [expr {$sum / [llength $pins]}] $pins \
-            [centre_of $registers]]
-    }
-    dict for {port clusters} $latencies {
-        set sorted [lsort -real [lmap item [dict values $clusters] {lindex $item 0}]]
-        set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
-        set inserted 0
-        dict for {driver item} $clusters {
-            lassign $item latency pins location
-            set count [expr {int(($target - $latency) / $buffer_delay)}]
-            for {set i 0} {$i < $count} {incr i} {
-                incr inserted
-                set name clock_delay_${port}_${round}_$inserted
-                set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
-                    -load_pins $pins -buffer_name $name -net_name $name]]
-                set master [$buffer getMaster]
-                $buffer setLocation [expr {[lindex $location 0] - [$master getWidth] / 2}] \
-                    [expr {[lindex $location 1] - [$master getHeight] / 2}]
-                $buffer setPlacementStatus PLACED
-            }
-        }
-        puts [format "cts: %s round %d, %d clusters from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
-            $port $round [dict size $clusters] [lindex $sorted 0] [lindex $sorted end] $target $inserted]
-    }
-}
+# clock slew
+# The specification holds every clock pin to sharp edges. Each tree buffer and clock gate
+# whose loads see more than 45 ps of slew at SS, with placement estimates, is sized up one
+# step, in up to three rounds, since routed wires come out longer than the estimates. This
+# also sizes each clock gate to its subtree.
+size_for_slew $block placement 45.0 3
 detailed_placement
+
+# gated trees and ungated leaves padded to the late ones
+# The tree builder reaches the 84 clock gates over 100 ps apart and makes up only part of
+# it below them, so the gated trees' mean latencies spread over 80 ps at SS, while the
+# registers of one tree lie within about 20 ps (a trial of run route-8). Each gated tree,
+# and each leaf of the ungated tree, that is early against the 90th percentile of the
+# register latencies before padding gets one more BUFx4 in front of its gate's clock pin,
+# or the leaf's input, in each round, about 10 ps at SS, until it is within 7 ps. The
+# offset is counted at SS against the 100 ps skew limit and at FF against the 70 ps limit.
+# The target stays fixed, since the padded trees raise the percentile with every round.
+set ::clock_tree_built 1
+read_sdc $sdc
+set padded 0
+for {set round 1} {$round <= 12} {incr round} {
+    estimate_parasitics -placement
+    set trees {}
+    set all_ss {}
+    set all_ff {}
+    dict for {driver items} [leaf_latencies] {
+        set inst [$block findInst $driver]
+        set gate [gate_above $inst]
+        set pin [expr {$gate eq "" ? "$driver/A" : "[$gate getName]/CLK"}]
+        foreach item $items {
+            lappend all_ss [lindex $item 0]
+            lappend all_ff [lindex $item 1]
+            dict lappend trees $pin $item
+        }
+    }
+    if {$round == 1} {
+        set ss_target [percentile $all_ss 0.90]
+        set ff_target [percentile $all_ff 0.90]
+    }
+    set inserted 0
+    dict for {pin items} $trees {
+        lassign [mean_pair $items] ss ff
+        set early [expr {(($ss_target - $ss) / 100.0 + ($ff_target - $ff) / 70.0) / 2.0}]
+        if {$early < 0.07} continue
+        set name clock_pad_[incr padded]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net]]
+        lassign [centre [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]] x y
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        incr inserted
+    }
+    puts [format "cts: pad round %d, target %.1f ps at SS and %.1f ps at FF, %d trees and leaves padded" \
+        $round $ss_target $ff_target $inserted]
+    if {$inserted == 0} break
+    detailed_placement
+}
+latency_histogram "padded, placement estimate"
 
 # SRAM clocks on buffers of their own
 # An SRAM clock pin loads 25 fF. Hung straight on a net of the tree, the two map SRAMs took
@@ -302,8 +175,6 @@ detailed_placement
 # connected in turn, and the one that clocks the SRAM nearest the mean register latency at
 # SS, with 0.2 ps charged for every um from the tap to the SRAM's clock pin, is kept.
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc
 set target [mean_clock_arrival clk SS]
 
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -321,7 +192,7 @@ dict for {inst root} $srams {
 
     set name clock_sram_[string map {. _} [$inst getName]]
     set buffer [odb::dbInst_create $block $sram_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
@@ -336,7 +207,7 @@ dict for {inst root} $srams {
         $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] \
             [expr {$y - [$sram_buffer getHeight] / 2}]
         estimate_parasitics -placement
-        set arrival [get_property $clock_pin arrival_max_rise]
+        set arrival [lindex [dict get [sram_latencies $block] $name] 0]
         set cost [expr {abs($arrival - $target) + 0.2 * $distance / double($dbu)}]
         puts [format "cts: %s on trial at %s, %.1f um away, %.1f ps" [$inst getName] [$tap getName] \
             [expr {$distance / double($dbu)}] $arrival]
@@ -353,48 +224,6 @@ dict for {inst root} $srams {
 global_connect
 detailed_placement
 
-# clock slew
-# The specification holds every clock pin to sharp edges. Each tree buffer whose loads see
-# more than 45 ps of slew at SS, with placement estimates, is sized up one step, in up to
-# three rounds, since routed wires come out longer than the estimates.
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_roots {}
-foreach port {clk cfg_clk} { lappend clock_roots [[$block findBTerm $port] getNet] }
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_roots [[$inst findITerm GCLK] getNet] }
-}
-set clock_nets {}
-foreach root $clock_roots { lappend clock_nets {*}[tree_nets $root] }
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set resized 0
-    set stuck {}
-    foreach net $clock_nets {
-        set driver [driver_of $net]
-        if {$driver eq ""} continue
-        set cell [$driver getInst]
-        set size [lsearch $sizes [[$cell getMaster] getName]]
-        if {$size < 0} continue
-        set slew 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq ""} continue
-            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-        }
-        if {$slew <= 45.0} continue
-        if {$size == [llength $sizes] - 1} {
-            lappend stuck [format "%s %.1f ps" [$cell getName] $slew]
-            continue
-        }
-        replace_cell [get_cells [$cell getName]] [lindex $sizes [expr {$size + 1}]]
-        incr resized
-    }
-    puts "cts: clock slew round $round, $resized tree buffers sized up"
-    if {$resized == 0} break
-}
-foreach item $stuck { puts "cts: clock slew over 45 ps at SS on the largest buffer, $item" }
-detailed_placement
 estimate_parasitics -placement
 
 # scan chains in clock tree order

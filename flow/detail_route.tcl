@@ -30,10 +30,17 @@ global_connect
 write_db $build/5_2_detail_route.odb
 
 # routed timing
-# The database is written first because extraction drops the router's patches.
+# The database is written first because extraction drops the router's patches. The SPEF is
+# read back for each corner: with both corners loaded, extraction alone left the fast
+# corner's hold 42 ps away from sign-off's (run route-7).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_detail_route.spef
-report_worst_slack -max
-report_worst_slack -min
+foreach corner {SS FF} { read_spef -corner $corner $build/5_2_detail_route.spef }
+set figures {}
+foreach corner {SS FF} {
+    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+puts "detail_route: [join $figures {; }]"
 report_tns
 report_clock_skew -setup

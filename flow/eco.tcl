@@ -7,20 +7,10 @@ set block [ord::get_db_block]
 
 foreach corner {SS FF} { read_spef -corner $corner $build/5_2_detail_route.spef }
 
-# A net that has an instance's name breaks the SPEF: a reader resolves the net's nodes,
-# NAME:N, as pins of the instance and drops them with STA-1652, so the net loses its RC.
-# The clock tree stage names each SRAM's clock buffer and its output net alike, so the four
-# SRAM clock nets have no parasitics in the routed SPEF, and none in this stage's timing
-# (792 warnings, run route-7). Such nets are renamed, so that the final database and the
-# views and sign-off extracted from it name them apart. The database is not extracted here:
-# extraction rewrites the wires, and a route started after it treated every net as new
-# (1.39 million markers in its first pass, then a crash, run route-7).
+# A net named after an instance breaks the SPEF: a reader resolves the net's nodes,
+# NAME:N, as pins of the instance and drops the net's RC with STA-1652.
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} { error "eco: ${name}_net exists already" }
-    $net rename ${name}_net
-    puts "eco: net $name renamed ${name}_net, the name of an instance"
+    if {[$block findInst [$net getName]] ne "NULL"} { error "eco: net [$net getName] has an instance's name" }
 }
 
 # scan_en stays free, as in the repair before routing
@@ -153,6 +143,9 @@ proc swap_faster_flavours {} {
     }
 }
 
+# the specification's hold margin at sign-off
+set hold_margin 5.0
+
 # ECO_REPAIR=0 writes the routed database as it is, with its misses reported above.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {$repair && ($slew || $capacitance)} {
@@ -161,7 +154,7 @@ if {$repair && ($slew || $capacitance)} {
 }
 if {!$repair} {
     puts "eco: repair skipped (ECO_REPAIR=0)"
-} elseif {$setup < 0 || $hold < 0 || $slew || $capacitance} {
+} elseif {$setup < 0 || $hold < $hold_margin || $slew || $capacitance} {
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
@@ -171,7 +164,7 @@ if {!$repair} {
     repair_design -verbose
     size_up_drivers
     repair_timing -setup -verbose -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin 5 -verbose -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin -verbose -skip_pin_swap -skip_buffer_removal
 
     # Unchanged cells are locked, so that only new and resized cells move when legalised.
     set locked {}

@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
+source [file dirname [info script]]/netlist_walk.tcl
+source [file dirname [info script]]/clock_sizing.tcl
+set block [ord::get_db_block]
 
 # layers
 # M2 carries the row rails and most pin access, and M3 the first vertical escapes. With
@@ -21,29 +24,38 @@ pin_access
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_clock_skew -setup
+latency_histogram "tree"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair runs on the routed estimate, and its edits are routed incrementally. The detailed
-# route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the Liberty limit,
-# and an ECO after it reroutes the whole die at about 40 minutes a pass. So hold is repaired
-# here to 15 ps, and slew and capacitance to 10% inside their limits, leaving the detailed
-# route its own margin.
+# clock balance and repair
+# The tree is built and sized on placement estimates, which read the routed clock nets
+# short. On the routed estimate, every tree cell is sized up until its loads see at most
+# 70 ps of slew at SS (the SDC allows 85), and the gates and leaves are then sized towards
+# the mean register latency in steps of 10 ps or less. Repair follows in the same
+# incremental route, since a second one stopped with EST-0104 (a trial of run route-8).
+# The detailed route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the
+# Liberty limit, and an ECO after it reroutes the whole die at about 40 minutes a pass. So
+# hold is repaired here to 15 ps, and slew and capacitance to 10% inside their limits,
+# leaving the detailed route its own margin.
+global_route -start_incremental
+size_for_slew $block none 70.0 2
+balance_clock $block none 70.0 3 4
+latency_histogram "balanced"
+repair_design -verbose -slew_margin 10 -cap_margin 10
+repair_timing -setup -verbose -repair_tns 100
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+latency_histogram "balanced and repaired"
+report_clock_skew -setup
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 15} {
-    global_route -start_incremental
-    repair_design -verbose -slew_margin 10 -cap_margin 10
-    repair_timing -setup -verbose -repair_tns 100
-    repair_timing -hold -hold_margin 15 -verbose
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 

@@ -77,3 +77,8 @@ max = 256
 [[goal]]
 figure = "bench_stall_groups"
 max = 3
+
+# outline at RTL freeze: 3:2, 48% starting utilization of the frozen netlist and the four SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 24000

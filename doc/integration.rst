@@ -1,0 +1,386 @@
+Boundary handler integration notes
+==================================
+
+The boundary handler is delivered as a hard ASAP7 macro, ``boundary_handler``,
+with its own clock tree, power grid and scan chains. The processor places
+eight of them, one for each 4,096-pixel segment of the sensor line. Each
+instance takes pixel and reference groups on its west edge, sends result
+groups from its east edge, and is configured through the register port on
+its north edge. The function and the port rules are given in the *Boundary
+handler specification* and the *Boundary handler interface*.
+
+Figures are taken from the latest recorded runs, and the run is named beside
+each one. Run route-7 is the routed layout, and signoff-2 and signoff-3 are
+its sign-off runs. The design is not signed off. After run signoff-3 its
+open items are the clock slew at TT on 6 register pins and the
+specification's clock tree limits for skew and SRAM offset.
+
+Outline and pins
+----------------
+
+The macro is a rectangle of 189.54 by 126.36 um (run signoff-3), with its
+origin at the lower left corner. The core is inset by 1.08 um on every side
+(187.38 by 124.20 um) and is 55.5% utilized (run signoff-2). The four SRAMs
+stand on the south edge.
+
+Every signal pin lies on the die edge, 0.2 um deep, and is reached from
+outside the macro on its own layer.
+
+=====  ======  ====  ================================================
+Edge   Layers  Pins  Ports
+=====  ======  ====  ================================================
+West   M4, M6  261   ``ref_*`` in the south half, ``pix_*`` above it
+East   M4, M6  354   ``out_data``, with ``out_valid`` and ``out_ready``
+                     at the centre
+North  M5      102   ``clk``, ``cfg_clk``, resets, register port, scan
+=====  ======  ====  ================================================
+
+The order along each edge, the pitch and the alternation between M4 and M6
+are given in the specification, section *Pins*. ``clk`` is at the centre of
+the north edge. Because the pins lie on the west and east edges, two
+instances cannot abut there, and the top needs a routing channel between
+neighbours.
+
+The supply pins ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, one
+every 12.288 um for each net and alternating between the nets. They span the
+core height and stay inside the 1.08 um margin, so they do not reach the die
+edge. The abstract gives their exact positions.
+
+Data ports and throughput
+-------------------------
+
+Both inputs are valid/ready ports on ``clk``. The block takes one group of
+16 pixels a cycle and sends one result group a cycle. At one group a cycle
+on both inputs, a line of 256 groups takes 256 cycles (run signoff-2, bench
+figure ``line_cycles``), which is 16 pixels a cycle at 1.0 GHz. The reference
+stream must run one line ahead of the pixels, so line 0 of a swath waits
+until its reference line has been loaded.
+
+``out_ready`` is a stop request with slack, not a strict handshake. Every
+cycle with ``out_valid`` high sends one group. If ``out_ready`` is first
+sampled low at edge ``k``, the groups sent at edges ``k``, ``k + 1`` and
+``k + 2`` are the last, so the detector must hold at least three entries of
+slack. The bench measured three groups (run signoff-2, figure
+``stall_groups``).
+
+The top must meet the specification's port budgets. Each is the delay
+outside the block, counted from the mean clock arrival at the block's
+registers (see *Clocks*).
+
+========================================  ======  ===========================
+Ports                                     Budget  Outside the block
+========================================  ======  ===========================
+``pix_data``, ``pix_sol``, ``pix_valid``  400 ps  arrival after the clock edge
+``ref_data``, ``ref_valid``               500 ps  arrival after the clock edge
+``out_ready``                             550 ps  arrival after the clock edge
+``out_data``, ``out_valid``,              450 ps  required before the next edge
+``pix_ready``, ``ref_ready``
+register port, on ``cfg_clk``             2.0 ns  each way
+========================================  ======  ===========================
+
+The minimum input and output delays are 0 from the same clock arrival. Every
+port is registered beside its pin, with no logic between the pin and the
+first or last flip-flop.
+
+Clocks
+------
+
+``clk`` is the 1.0 GHz core clock. It clocks 9,274 registers, the four SRAMs
+and 84 clock gates (run place-2) through the block's own tree, which the top
+must treat as a sink with insertion delay. The register latencies of run
+route-7, taken midway between early and late arrival, are:
+
+======  =========  =========  =========
+Corner  Earliest   Median     Latest
+======  =========  =========  =========
+SS      265.7 ps   303.2 ps   373.9 ps
+FF      155.9 ps   189.1 ps   249.7 ps
+======  =========  =========  =========
+
+The top's tree should balance the block's ``clk`` pin earlier than its own
+flip-flops by about the block's mean latency, so that the block's registers
+and those of the neighbouring logic see the same edge. The port budgets above
+count from the register of the block whose latency is nearest the mean, not
+from the pin. If the top's clock at the pin does not line up the block's mean
+latency with its own registers, the difference is taken from or added to
+every port budget. The mean of run route-7 was not recorded. The own clock
+tree check (``make clock-tree``) prints it at each corner, and the timing
+models give the earliest and latest insertion as their clock tree path.
+
+Inside the block the skew over all registers is 108.2 ps at SS and 93.8 ps
+at FF, and the port registers lie within 41.7 ps of each other at SS (run
+signoff-2). The skew misses the specification's limits of 100 and 70 ps.
+
+``cfg_clk`` is the 200 MHz register port clock and is asynchronous to
+``clk``. It clocks 76 registers, and its insertion delay was not recorded in
+run route-7. The top needs no phase or skew relation between the two clocks,
+because every crossing passes a synchronizer inside the block. The block's
+constraints bound each crossing to 1.0 ns and take no hold check on it, and
+the top must carry the same two exceptions for any path that it times through
+the block's netlist.
+
+Both clocks must run while either reset is asserted, because the reset
+synchronizers assert synchronously.
+
+Resets
+------
+
+Each reset is active low, is asserted at any time and reaches only the
+synchronizer of its own domain. The wire from each reset pin to its
+synchronizer is bounded to 1.0 ns inside the block. The minimum lengths and
+effects below are those of the interface description, section *Resets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Reset
+     - Minimum length
+     - Alone, it clears
+     - Alone, it leaves
+   * - ``rst_n``
+     - low at 2 rising edges of ``clk``
+     - the pipeline, counters, registers and region table, the reference
+       buffers and FIFO, ``pix_ready``, ``ref_ready`` and ``out_valid``
+     - the register port and the SRAM contents. A register request pending
+       across it is served once after it.
+   * - ``cfg_rst_n``
+     - low at 4 rising edges of ``cfg_clk`` and 2 of ``clk``
+     - both halves of the register port and ``cfg_ack``. A transfer in
+       progress is lost and a write must be repeated.
+     - every core register, the pipeline and the SRAM contents
+
+The ready outputs are low at every edge at which the logic behind them is in
+reset, and stay low after ``rst_n`` until the host sets the run bit. After a
+core reset the reference source must restart at line 0 of the swath.
+
+Power
+-----
+
+The top connects every ``VDD`` and ``VSS`` strap of the macro on M9. The
+abstract has no M9 obstruction, so the top's own vertical M9 straps can run
+over the macro's pins at the same positions, or M9 stubs can reach them
+from the north and south edges. Inside the block the grid steps down from
+M9 through an M8 mesh, M7 straps between the reserved bands, and M6 and M5
+straps to the M1 and M2 rails.
+
+With ideal supplies at every M9 pin shape, the block's static drop is 8.29 mV
+on ``VDD`` and 16.0 mV on ``VSS``, which are 1.18% and 2.29% of 0.70 V, with
+the workload's activity and 6 mW for each SRAM (run signoff-2). The drop of the
+top's grid down to these pins adds to it. If the specification's 3% per rail
+is to hold from the chip's supply to the cells, the top's share at the
+block's pins is at most 12.7 mV (1.82%) on ``VDD`` and 5.0 mV (0.71%) on
+``VSS``. The block draws 71.9 mW at full load with its SRAMs at TT (about
+103 mA, run signoff-2). Stalled, its standard cells draw 2.60 mW against
+36.56 mW at full load (7.1%, run signoff-2).
+
+Routing over the block
+----------------------
+
+The top routes the result buses of the neighbouring channels over the
+macro on M7, in reserved bands. A band covers 8 of every 24 tracks of the
+platform's M7 grid (offset 0.016 um, pitch 0.064 um from the macro's left
+edge), from the first track on, over the full die height. A band is
+0.48 um wide and the bands repeat every 1.536 um, so band ``k`` spans
+x = 1.536 k to 1.536 k + 0.48 um. At the width of run signoff-3 the rule
+gives 124 bands with 992 of the 2,962 M7 tracks (33.5%). The bands lie on the
+top's M7 tracks only when the macro's left edge falls on the same grid, so
+with the platform's track grid at the top and the macro in R0 or MX, its x
+origin must be a multiple of 0.064 um.
+
+Apart from the bands, every layer below M9 is closed to the top. The abstract
+obstructs M1 to M6 and M8 over the whole macro, and M7 over the gaps between
+the bands, where the block's own M7 wires and power straps run. M9 is free
+outside the supply pins.
+
+The signal pins lie under the whole-layer obstructions of their own layers.
+OpenROAD's detailed router reaches such pins from the edge of the macro. A
+probe that placed a development abstract (written from the placed database)
+in an empty top and routed three nets to ``pix_valid`` (west, M6),
+``cfg_req`` (north, M5) and ``out_valid`` (east, M4) connected all three with
+no violation left. The probe was not kept. A router that needs cut-outs
+around pins in the obstructions has not been tried.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and the clock gates take ``scan_en`` as
+their test enable. There are nine chains. Chains 0 to 7 are on ``clk`` and
+hold 1,153 to 1,166 registers each, and chain 8 is on ``cfg_clk`` with 76
+registers (run place-2; the clock tree reorders the chains but keeps their
+registers). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, both on
+the north edge. The scan cells have only an inverted output, so a chain
+inverts its data at every register.
+
+In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1,
+and every port has 2.0 ns of the period outside the block. ``scan_en`` must
+be 0 in functional mode. The shift simulation flushed all nine chains on the
+routed netlist (run signoff-2). Capture and ATPG patterns have not been made
+or simulated.
+
+Hand-off views
+--------------
+
+``make views`` writes the views with flow/views.tcl from the final database
+and checks them with flow/views_check.tcl. The GDS is written separately by
+flow/gds.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - How it is made
+     - What it rests on
+   * - abstract LEF
+     - ``write_abstract_lef -bloat_occupied_layers``, with its obstruction
+       section replaced so that M7 is blocked only between the reserved
+       bands and M9 holds nothing but the supply pins
+     - the database's pins, grid and band obstructions
+   * - netlist
+     - ``write_verilog`` without the cells that have only supply pins (tap,
+       filler and decap cells)
+     - the final database, without supply ports
+   * - SPEF
+     - ``extract_parasitics`` with the platform's extraction rules, refused
+       when any signal net lacks a detailed route
+     - the platform's rules, which hold one process corner, so the same SPEF
+       serves SS and FF
+   * - SDC, func and shift
+     - each mode read in a session of its own on the built tree and written
+       with ``write_sdc``
+     - the reference pins of the port budgets resolved to registers of this
+       netlist, so they are usable only with the block's netlist
+   * - Liberty, SS and FF
+     - ``write_timing_model`` at one corner a session, from the func
+       constraints without the driving cell, with the supply pins removed
+       and the area set to the die
+     - the SPEF above, the typical-only SRAM view, and no OCV or SRAM
+       derate
+
+The abstract is checked against the floorplan by scripts/abstract_check.py,
+which flow/views_check.tcl runs. It derives the reserved bands from the
+platform's M7 tracks and the rule above, and fails on any M7 obstruction over
+a band or any gap left open. It requires M1 to M6 and M8 to be obstructed
+over the whole macro, a pin for every port of the written netlist with the
+netlist's direction, on the edge and layers and in the order of the
+specification's pin table, and ``VDD`` and ``VSS`` on M9 alone.
+views_check.tcl also holds the pins of both timing models to those of the
+abstract.
+
+Timing model
+------------
+
+The SS and FF models are for top-level timing of the ports against the
+block. Input pins carry scalar setup and hold constraints to the rising edge
+of ``clk`` (or ``cfg_clk``), measured at the pin and including the block's
+clock insertion. Outputs carry one clock-to-output table over load, from the
+``clk`` pin edge. With ``T`` the mean register latency of ``clk`` at that
+corner, 30 ps of setup and 10 ps of hold uncertainty and the minimum port
+delays of 0, the specification's budgets set the limits in the table.
+
+The figures are produced by ``python3 scripts/liberty_table.py
+build/boundary_handler/views --mean SS=T --mean FF=T``, with ``T`` taken from
+``make clock-tree``. The script reads both models, takes the worst pin of
+each group over rise and fall, and evaluates the output tables at the 10 fF
+load of the func constraints. The model figures of run route-7 were not
+recorded, so the table holds no figures yet. Every figure it will hold is an
+estimate, because the models rest on the typical-only SRAM view and the
+single-corner extraction rules, and hold no OCV derate. Without the 5% OCV
+that sign-off applies, the room read from the models is larger than the
+sign-off port budgets show.
+
+.. list-table:: Port timing of the models against the specification's budgets
+   :header-rows: 1
+   :widths: 26 18 16 16 12 12
+
+   * - Ports
+     - Model figure
+     - Budget
+     - Limit on the figure
+     - SS (estimate)
+     - FF (estimate)
+   * - ``pix_data``, ``pix_sol``, ``pix_valid``
+     - setup
+     - input 400 ps
+     - 570 - T
+     -
+     -
+   * - ``pix_data``, ``pix_sol``, ``pix_valid``
+     - hold
+     - input 0 ps
+     - T - 10
+     -
+     -
+   * - ``ref_data``, ``ref_valid``
+     - setup
+     - input 500 ps
+     - 470 - T
+     -
+     -
+   * - ``ref_data``, ``ref_valid``
+     - hold
+     - input 0 ps
+     - T - 10
+     -
+     -
+   * - ``out_ready``
+     - setup
+     - input 550 ps
+     - 420 - T
+     -
+     -
+   * - ``out_ready``
+     - hold
+     - input 0 ps
+     - T - 10
+     -
+     -
+   * - ``out_data``, ``out_valid``
+     - clock to output at 10 fF
+     - output 450 ps
+     - 520 + T
+     -
+     -
+   * - ``pix_ready``, ``ref_ready``
+     - clock to output at 10 fF
+     - output 450 ps
+     - 520 + T
+     -
+     -
+   * - ``clk``
+     - clock tree path, earliest to latest
+     -
+     -
+     -
+     -
+
+Estimates and omissions
+-----------------------
+
+The platform's SRAM Liberty view is typical only. The block's constraints
+derate it by 10% at SS and FF, but the timing models hold no derate, so every
+model figure and every block figure that involves an SRAM path or the SRAM
+clock pins is an estimate. The extraction rules hold one process corner, so
+the SS and FF parasitics are the same and the corner models differ only in
+the cells.
+
+The views leave out the following, which the top must take from elsewhere
+or do without:
+
+- Minimum output delays. OpenSTA writes the late clock-to-output delay
+  alone, so a hold check at the top on a block output against the FF model
+  is optimistic by the difference between the early and late paths.
+- Shift mode. The models come from the func constraints, in which
+  ``scan_en`` is held at 0, so ``scan_en`` has no arc and shift timing at
+  the top needs the netlist, the SPEF and the shift SDC.
+- OCV. The model writer sets the derates aside.
+- Power. The models hold no leakage or internal power, so the top takes
+  the block's power from the figures under *Power*.
+- Antenna data. The abstract carries no antenna figures, because the kit
+  defines no antenna rules.
+- Physical-only cells and supply ports in the netlist, so a top-level LVS
+  needs the GDS.
+- Input slew. The models are made without a driving cell, so their setup
+  and hold figures assume a sharp edge at the pin and do not change with the
+  slew that the top delivers.
