@@ -42,7 +42,9 @@
       "+test=abort +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=port_resets +seed=7",
-      "+test=port_resets +seed=8 +cfg_ns=4.7 +cfg_phase_ns=1.3"
+      "+test=port_resets +seed=8 +cfg_ns=4.7 +cfg_phase_ns=1.3",
+      "+test=reset_alone +first=port +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_alone +first=core +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/spec.rst",

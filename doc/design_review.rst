@@ -423,3 +423,115 @@ and the figures of runs route-6, route-7 and signoff-2. All are open.
      - Open. Name the run behind the step figure, and state the variables
        and their defaults in the plan or remove them.
      - none yet
+
+Reset test cases
+----------------
+
+The bench asserts each reset at a random point inside a ``clk`` cycle and
+releases it 0.3 of a ``clk`` period after its last counted edge, so ``rst_n``
+is low at exactly two rising edges of ``clk`` and ``cfg_rst_n`` at exactly
+four rising edges of ``cfg_clk`` and at least two of ``clk``. These are the
+minimum lengths given under Resets in the interface description (*Boundary
+handler interface*). Both sources keep offering groups through every core
+reset. The table names these checks:
+
+* readies: ``pix_ready`` and ``ref_ready`` are low after edge ``e + 2`` of a
+  core reset and stay low until ``run`` is set, and no group is taken
+  outside a swath.
+* results: no result group is sent after edge ``e + 3`` until the next
+  swath.
+* reset values: the first register access after the reset reads ``PERIOD``
+  as 8, and every register then reads its reset value.
+* restart: the next swath, started with both streams from a line start, is
+  bit-exact against the model.
+* port: ``cfg_ack`` is low after edge ``e + 2`` of a port reset, never rises
+  without a request or falls while ``cfg_req`` is high, and ``cfg_rdata``
+  changes only with a rising ``cfg_ack``.
+* outcome: the interrupted transfer ends as the table *Register transfers
+  across a reset* of the interface description states, and ``LINES`` keeps
+  its value across a port reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - case
+     - run and stimulus
+     - checks
+   * - ``rst_n`` alone, mid-traffic
+     - ``resets``: in line 1 of a swath with bubbles and stalls
+     - readies, results, reset values, restart
+   * - ``cfg_rst_n`` alone, mid-traffic
+     - ``resets``: in line 1 of the next swath, which runs on
+     - port, the first access reads ``LINES`` as 3, the swath bit-exact
+   * - both together, mid-traffic
+     - ``resets``: in a swath with ``out_ready`` held low
+     - readies, results, reset values, restart
+   * - access in the first cycle after ``rst_n``
+     - ``resets``, ``reset_alone``: groups are offered on both inputs in
+       that cycle, and a register request is raised in the first
+       ``cfg_clk`` cycle after the rise. ``port_resets``: a request pending
+       across the reset is served as the core leaves it.
+     - readies, reset values, outcome
+   * - access in the first cycle after ``cfg_rst_n``
+     - the power-on of every run but ``reset_alone``, ``resets``,
+       ``port_resets`` and ``reset_alone``: a request raised in the first
+       ``cfg_clk`` cycle after the rise
+     - port, and the value read
+   * - minimum length, each alone
+     - ``resets``, ``port_resets`` and ``reset_alone``
+     - as in the rows above
+   * - minimum length, together
+     - the power-on of every run but ``reset_alone``, ``resets``,
+       ``port_resets``
+     - reset values
+   * - random start, together
+     - ``resets`` (``+verilator+rand+reset+2``, seed 6): the power-on
+     - reset values, restart
+   * - random start, ``cfg_rst_n`` alone
+     - ``reset_alone`` with ``first=port`` (seed 9): the port reset in the
+       first ``clk`` cycle while the core runs unreset. ``reset_alone`` with
+       ``first=core`` (seed 10): the port reset after the core reset, with
+       the port never reset before.
+     - port, and with ``first=core`` reset values and restart
+   * - random start, ``rst_n`` alone
+     - ``reset_alone`` with ``first=port``: the core reset after the port
+       reset, with the core never reset before. ``reset_alone`` with
+       ``first=core``: the core reset 60 cycles after the start, with the
+       port never reset.
+     - readies, results, reset values, restart
+   * - each cycle of a transfer, ``rst_n`` alone
+     - ``port_resets`` (two runs, ``cfg_clk`` at 5.0 and 4.7 ns): a read and
+       a write for every ``clk`` offset of the reset, from the ``cfg_clk``
+       edge before the request to the end of an undisturbed transfer, which
+       the runs measure first (66 edges with seed 7 and 62 with seed 8,
+       as they print)
+     - outcome
+   * - each cycle of a transfer, ``cfg_rst_n`` alone
+     - as above
+     - outcome, port
+   * - each cycle of a transfer, both together
+     - as above
+     - outcome (``PERIOD`` reads 8), port
+
+The ``reset_alone`` runs were seen to fail on a copy of the RTL, built
+outside the repository, in which ``ERROR`` has no reset: both stop at the
+reset value check after their core reset.
+
+Some cases stay open:
+
+* A register access that reaches the core in exactly its first cycle out of
+  reset is not confirmed at the ports. The ``port_resets`` sweep releases
+  ``rst_n`` at every ``clk`` offset of a pending request, so some offsets
+  serve it in that cycle, but no port shows which.
+* After the port reset of ``reset_alone`` with ``first=port`` the core has
+  never been reset, so only the handshake of the first request is judged,
+  not its data. That run also passes on a copy of the RTL whose port core
+  half is reset by ``rst_n`` instead, because an unreset core half with
+  ``cfg_req`` low goes idle within the port reset. ``port_resets`` fails on
+  that copy.
+* No core reset from the first edge with the port unreset is run. A request
+  left in the unreset port may then be served just after the core reset,
+  which the interface allows, so no reset value could be judged.
+* Each random start uses one seed in the bench, and no run combines a random
+  start with a reset during a register transfer.

@@ -64,10 +64,17 @@ RTL.
    * - stalled power, utilization, clock tree
      - a database that does not exist
      - ``FAIL ... is missing``, exit 1
-   * - hand-off views
-     - LEF with one M7 obstruction widened across a reserved band
-     - ``FAIL M7 obstruction 2.016 0.000 3.600 126.360 covers the reserved
-       band 3.072 0.0 3.552 126.36``, exit 1
+   * - abstract check
+     - abstract LEF with the M7 obstruction 2.016 to 3.072 um widened to
+       4.608 um, across a reserved band
+     - ``abstract_check: FAIL 1 of 124 M7 obstructions over a reserved band;
+       2.016 0.000 4.608 126.360 over band at 3.072`` and ``FAIL abstract
+       check, 2 of 20 items failed``, exit 1
+   * - abstract check
+     - abstract LEF with ``PIN pix_valid`` removed
+     - ``abstract_check: FAIL west edge, 261 pins on M4 and M6 in the
+       table's order; pix_valid has no pin`` and ``FAIL abstract check, 1 of
+       20 items failed``, exit 1
    * - hand-off views
      - FF Liberty model without ``pix_valid``
      - ``FAIL FF model lacks pin pix_valid``, exit 1

@@ -149,6 +149,8 @@ reg     port_closed;
 reg     out_closed;
 reg     host_abandon;
 integer cycle;
+reg     core_known;
+reg     port_known;
 integer core_age;
 integer core_up;
 integer port_age;
@@ -359,11 +361,15 @@ endtask
 
 always @(posedge clk) begin : clock_edge
     cycle = cycle + 1;
+
+    // a domain that has not yet been reset is not judged
+    if (!rst_n)
+        core_known = 1;
     if (!rst_n && rst_sample)
         core_age = 0;
-    else if (core_age < 1000000)
+    else if (core_known && core_age < 1000000)
         core_age = core_age + 1;
-    if (!rst_n)
+    if (!rst_n || !core_known)
         core_up = 0;
     else if (core_up < 1000000)
         core_up = core_up + 1;
@@ -377,13 +383,15 @@ end
 reg port_sample;
 reg ack_sample;
 always @(posedge cfg_clk) begin : port_monitor
+    if (!cfg_rst_n)
+        port_known = 1;
     if (!cfg_rst_n && port_sample)
         port_age = 0;
-    else if (port_age < 1000000)
+    else if (port_known && port_age < 1000000)
         port_age = port_age + 1;
 
     // read data is presented with the acknowledge and held until the next one
-    if (cfg_rst_n && port_sample && cfg_rdata !== rdata_sample && !(cfg_ack && !ack_sample))
+    if (port_known && cfg_rst_n && port_sample && cfg_rdata !== rdata_sample && !(cfg_ack && !ack_sample))
         fail($sformatf("cfg_rdata changed from 0x%08x to 0x%08x without a rising cfg_ack", rdata_sample, cfg_rdata));
     rdata_sample = cfg_rdata;
     port_sample = cfg_rst_n;
@@ -751,21 +759,26 @@ task automatic busy_traffic();
     ready_force = -1;
 endtask
 
-// power-on reset of both domains at minimum length, from whatever state
-task automatic power_on();
-    reg [31:0] data;
-    reg ok;
+// groups that no swath may take, offered on both inputs
+task automatic offer_junk(input integer count);
     integer g;
-    rst_n = 0;
-    cfg_rst_n = 0;
-    port_closed = 1;
-    out_closed = 1;
-    for (g = 0; g < 4; g = g + 1) begin
+    for (g = 0; g < count; g = g + 1) begin
         pix_queue.push_back({1'b1, {LANES{8'h5a}}});
         pix_tags.push_back(0);
         ref_queue.push_back({LANES{8'ha5}});
         ref_tags.push_back(0);
     end
+endtask
+
+// power-on reset of both domains at minimum length, from whatever state
+task automatic power_on();
+    reg [31:0] data;
+    reg ok;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    port_closed = 1;
+    out_closed = 1;
+    offer_junk(4);
     fork
         begin
             @(posedge clk);
@@ -1054,12 +1067,12 @@ task automatic test_abort();
         fail($sformatf("ERROR reads 0x%02x after aborts", data));
 endtask
 
-task automatic restart_after_core_reset();
+task automatic restart_after_reset(input string which);
     reg [31:0] data;
     reg ok;
     host_access(0, PERIOD, 0, 1, data, ok);
     if (!ok || data != 8)
-        fail($sformatf("PERIOD reads 0x%08x in the first access after the core reset", data));
+        fail($sformatf("PERIOD reads 0x%08x in the first access after the %s", data, which));
     check_reset_values();
     flush_results();
     flush_sources();
@@ -1079,7 +1092,7 @@ task automatic test_resets();
     while (swath_pixels < GROUPS + 100)
         @(posedge clk);
     reset_pulse(1, 0);
-    restart_after_core_reset();
+    restart_after_reset("core reset");
 
     // the streams restart, pixels from the rest of the line
     busy_traffic();
@@ -1106,7 +1119,7 @@ task automatic test_resets();
     ready_force = 0;
     repeat (random_range(1, 6)) @(posedge clk);
     reset_pulse(1, 1);
-    restart_after_core_reset();
+    restart_after_reset("core reset");
     ready_force = 1;
 
     busy_traffic();
@@ -1116,10 +1129,59 @@ task automatic test_resets();
     finish_swath();
 endtask
 
+// each reset alone at its minimum length from a random start, the other domain unreset until its turn
+task automatic test_reset_alone();
+    string first;
+    reg [31:0] data;
+    reg ok;
+
+    first = "port";
+    void'($value$plusargs("first=%s", first));
+    port_closed = 1;
+    out_closed = 1;
+    offer_junk(64);
+
+    rst_n = 1;
+    cfg_rst_n = 1;
+    if (first == "port") begin
+        reset_pulse(0, 1);
+
+        // the core has not been reset, so only the handshake is judged
+        host_access(0, PERIOD, 0, 1, data, ok);
+        if (!ok)
+            fail("first request after the register port reset not served");
+
+        repeat (random_range(1, 20)) @(posedge clk);
+        flush_sources();
+        offer_junk(16);
+        reset_pulse(1, 0);
+        restart_after_reset("core reset");
+    end else if (first == "core") begin
+        // With cfg_req low the unreset port is idle within a few cfg_clk cycles. The core reset
+        // waits for that, because a stray access after it would be legal and spoil the checks.
+        repeat (60) @(posedge clk);
+        flush_sources();
+        offer_junk(16);
+        reset_pulse(1, 0);
+
+        // readies stay low with groups offered
+        repeat (20) @(posedge clk);
+        reset_pulse(0, 1);
+        restart_after_reset("register port reset");
+    end else
+        fail({"unknown first reset ", first});
+
+    busy_traffic();
+    make_swath(0, random_range(8, 64), 2);
+    run_swath(0, 1, random_range(0, 3));
+endtask
+
 // a reset in every cycle of a register transfer
 task automatic test_port_resets();
+    integer span;
     integer kind;
     integer delay;
+    integer direction;
     integer old_period;
     integer new_period;
     reg write;
@@ -1127,44 +1189,62 @@ task automatic test_port_resets();
     reg ok;
     reg ok_after;
 
-    for (kind = 0; kind < 3; kind = kind + 1)
-        for (delay = 0; delay < 48; delay = delay + 1) begin
-            old_period = random_range(9, 36);
-            new_period = random_range(37, 64);
-            write = delay % 2;
-            reg_write(PERIOD, old_period, 0);
-            reg_write(LINE_COUNT, 7, 0);
-            ok = 0;
-            fork
-                host_access(write, PERIOD, new_period, 0, data, ok);
-                begin
-                    @(posedge cfg_clk);
-                    repeat (delay) @(posedge clk);
-                    reset_pulse(kind != 1, kind != 0);
-                end
-            join
-            if (kind == 0) begin
-                if (!ok)
-                    fail("register transfer lost across a core reset");
-                if (!write && data != old_period && data != 8)
-                    fail($sformatf("read across a core reset returns 0x%08x", data));
+    // clk edges of one undisturbed transfer, from the cfg_clk edge before the request to its end
+    span = 0;
+    ok = 0;
+    fork
+        host_access(0, PERIOD, 0, 0, data, ok);
+        begin
+            @(posedge cfg_clk);
+            while (!ok) begin
+                @(posedge clk);
+                span = span + 1;
             end
-            host_access(0, PERIOD, 0, 1, data, ok_after);
-            if (!ok_after)
-                fail("first access after the reset not served");
-            if (kind == 0 && data != 8 && !(write && data == new_period))
-                fail($sformatf("PERIOD 0x%08x after a core reset during a transfer", data));
-            if (kind == 1 && data != old_period && !(write && data == new_period))
-                fail($sformatf("PERIOD 0x%08x after a port reset during a transfer", data));
-            if (kind == 2 && data != 8)
-                fail($sformatf("PERIOD 0x%08x after both resets during a transfer", data));
-            model.period = data;
-            if (kind == 1)
-                reg_check(LINE_COUNT, 0);
-            else
-                reg_check(ERROR, 0);
-            repeat (random_range(0, 7)) @(posedge clk);
         end
+    join
+    if (span < 4 * cfg_ns / clk_ns)
+        fail($sformatf("a register transfer took only %0d clk edges", span));
+    $display("register transfer of %0d clk edges", span);
+
+    for (kind = 0; kind < 3; kind = kind + 1)
+        for (delay = 0; delay <= span; delay = delay + 1)
+            for (direction = 0; direction < 2; direction = direction + 1) begin
+                old_period = random_range(9, 36);
+                new_period = random_range(37, 64);
+                write = direction[0];
+                reg_write(PERIOD, old_period, 0);
+                reg_write(LINE_COUNT, 7, 0);
+                ok = 0;
+                fork
+                    host_access(write, PERIOD, new_period, 0, data, ok);
+                    begin
+                        @(posedge cfg_clk);
+                        repeat (delay) @(posedge clk);
+                        reset_pulse(kind != 1, kind != 0);
+                    end
+                join
+                if (kind == 0) begin
+                    if (!ok)
+                        fail("register transfer lost across a core reset");
+                    if (!write && data != old_period && data != 8)
+                        fail($sformatf("read across a core reset returns 0x%08x", data));
+                end
+                host_access(0, PERIOD, 0, 1, data, ok_after);
+                if (!ok_after)
+                    fail("first access after the reset not served");
+                if (kind == 0 && data != 8 && !(write && data == new_period))
+                    fail($sformatf("PERIOD 0x%08x after a core reset during a transfer", data));
+                if (kind == 1 && data != old_period && !(write && data == new_period))
+                    fail($sformatf("PERIOD 0x%08x after a port reset during a transfer", data));
+                if (kind == 2 && data != 8)
+                    fail($sformatf("PERIOD 0x%08x after both resets during a transfer", data));
+                model.period = data;
+                if (kind == 1)
+                    reg_check(LINE_COUNT, 0);
+                else
+                    reg_check(ERROR, 0);
+                repeat (random_range(0, 7)) @(posedge clk);
+            end
     check_reset_values();
 endtask
 
@@ -1179,6 +1259,8 @@ initial begin
     core_up = 0;
     port_age = 0;
     cycle = 0;
+    core_known = 0;
+    port_known = 0;
     out_count = 0;
     checked = 0;
     low_edges = 0;
@@ -1211,7 +1293,8 @@ initial begin
     out_ready = 0;
     quiet_traffic();
     #0.01;
-    power_on();
+    if (test_name != "reset_alone")
+        power_on();
 
     case (test_name)
         "workload": test_workload();
@@ -1221,6 +1304,7 @@ initial begin
         "abort": test_abort();
         "resets": test_resets();
         "port_resets": test_port_resets();
+        "reset_alone": test_reset_alone();
         default: fail({"unknown test ", test_name});
     endcase
 
