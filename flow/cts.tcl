@@ -104,6 +104,33 @@ proc nearest_load {net x y} {
     return $best
 }
 
+# leaf repeaters
+# The tree builder leaves the leaf buffers of the gated trees at the branch points of an
+# H-tree, up to 40 um from their registers, and on the global route estimate such a leaf
+# drove 150 um of wire at up to 226 ps of slew at SS (a trial of run route-8). A leaf whose
+# registers have their centre more than 15 um away keeps its place and gets a BUFx12f at
+# that centre, which takes over its register pins. The pads below count the added stage.
+set repeated 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [register_loads [$output getNet]]
+    if {[llength $loads] < 2} continue
+    lassign [centre_of $loads] x y
+    lassign [centre $inst] from_x from_y
+    if {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu) <= 15.0} continue
+    set pins [lmap load $loads {get_pins "[$load getName]/CLK"}]
+    set name clock_repeater_[incr repeated]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+        -load_pins $pins -buffer_name $name -net_name ${name}_net]]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+}
+puts "cts: $repeated leaf repeaters at their registers"
+detailed_placement
+
 # clock slew
 # The specification holds every clock pin to sharp edges. Each tree buffer and clock gate
 # whose loads see more than 45 ps of slew at SS, with placement estimates, is sized up one
@@ -112,14 +139,15 @@ proc nearest_load {net x y} {
 size_for_slew $block placement 45.0 3
 detailed_placement
 
-# gated trees and ungated leaves padded to the late ones
+# gated trees padded to the late ones
 # The tree builder reaches the 84 clock gates over 100 ps apart and makes up only part of
 # it below them, so the gated trees' mean latencies spread over 80 ps at SS, while the
-# registers of one tree lie within about 20 ps (a trial of run route-8). Each gated tree,
-# and each leaf of the ungated tree, that is early against the 90th percentile of the
-# register latencies before padding gets one more BUFx4 in front of its gate's clock pin,
-# or the leaf's input, in each round, about 10 ps at SS, until it is within 7 ps. The
-# offset is counted at SS against the 100 ps skew limit and at FF against the 70 ps limit.
+# registers of one tree lie within about 20 ps (a trial of run route-8). Each gated tree
+# that is early against the 90th percentile of the register latencies before padding gets
+# one more BUFx4 in front of its gate's clock pin in each round, about 10 ps at SS, until
+# it is within 7 ps. The offset is counted at SS against the 100 ps skew limit and at FF
+# against the 70 ps limit. Pads on the leaves of the ungated tree as well left the earliest
+# register where it was and made the latest 13 ps later (run route-8).
 # The target stays fixed, since the padded trees raise the percentile with every round.
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -132,11 +160,10 @@ for {set round 1} {$round <= 12} {incr round} {
     dict for {driver items} [leaf_latencies] {
         set inst [$block findInst $driver]
         set gate [gate_above $inst]
-        set pin [expr {$gate eq "" ? "$driver/A" : "[$gate getName]/CLK"}]
         foreach item $items {
             lappend all_ss [lindex $item 0]
             lappend all_ff [lindex $item 1]
-            dict lappend trees $pin $item
+            if {$gate ne ""} { dict lappend trees "[$gate getName]/CLK" $item }
         }
     }
     if {$round == 1} {
@@ -156,7 +183,7 @@ for {set round 1} {$round <= 12} {incr round} {
         $buffer setPlacementStatus PLACED
         incr inserted
     }
-    puts [format "cts: pad round %d, target %.1f ps at SS and %.1f ps at FF, %d trees and leaves padded" \
+    puts [format "cts: pad round %d, target %.1f ps at SS and %.1f ps at FF, %d trees padded" \
         $round $ss_target $ff_target $inserted]
     if {$inserted == 0} break
     detailed_placement
