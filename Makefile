@@ -81,15 +81,13 @@ place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
 # clock tree, routing, ECO and stream
 .PHONY: route gds
 $(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/cts.tcl constraints/func.sdc))
-$(eval $(call stamp,clock_balance,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/routing_layers.tcl flow/clock_balance.tcl constraints/func.sdc))
 $(eval $(call stamp,global_route,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/routing_layers.tcl flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stamp,detail_route,flow/common.tcl flow/detail_route.tcl constraints/func.sdc))
 $(eval $(call stamp,eco,flow/common.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,gds,flow/gds.py))
 
 $(eval $(call stage,cts,4_1_cts,3_3_detail_place))
-$(eval $(call stage,clock_balance,5_0_clock,4_1_cts))
-$(eval $(call stage,global_route,5_1_global_route,5_0_clock))
+$(eval $(call stage,global_route,5_1_global_route,4_1_cts))
 
 # Detailed routing is most of the run, so it takes more threads than the other stages. Its
 # thread count is pinned as well, since a run repeats exactly only at the same count.

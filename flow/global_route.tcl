@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-open_stage 5_0_clock {SS FF}
+open_stage 4_1_cts {SS FF}
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,6 +17,10 @@ latency_histogram "tree"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The tree is not trimmed on this estimate. It read the clock latencies up to 340 ps later
+# than the placement estimate and 226 to 555 ps of slew on leaves that drive 40 um
+# clusters, and a trim on it spread the registers further (trials of run route-8).
 
 # repair
 # The detailed route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the
