@@ -233,7 +233,9 @@ the timing budgets, and the tree and global route stages that implement them
 were read against the clock tree limits, the clock slew at TT, the port
 register skew, hold and the scan chains. No run of this tree was available,
 so each case is worked from the plan, the SS, TT and FF LVT Liberty tables,
-and the figures of runs route-6, route-7 and signoff-2. All are open.
+and the figures of runs route-6, route-7 and signoff-2. Run route-8 then
+built and routed the tree; the fix column says what it changed. All stay
+open, since that tree missed once routed.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +258,9 @@ and the figures of runs route-6, route-7 and signoff-2. All are open.
        down that lifts the slew over 70 ps. For scale, the middle 98% of the
        registers of run route-7 already spanned 69 ps at FF against 70 ps.
      - serious
-     - Open. Run this tree to global route and record its histogram, then
+     - Open. Gated trees are now padded at their gates to a fixed target
+       (run route-8: 66.2 ps at SS, 39.8 ps at FF on placement estimates),
+       but the routed tree had upper nets at up to 460 ps of slew. Run this tree to global route and record its histogram, then
        add a lever for whole gated branches and log every driver left at a
        family end.
      - own clock tree check, not yet run on this tree
@@ -285,7 +289,8 @@ and the figures of runs route-6, route-7 and signoff-2. All are open.
        SRAMs and the mean. Run signoff-2 read an SRAM 33.0 ps from the mean
        at SS.
      - serious
-     - Open. Take the SRAM latency midway between early and late, as the
+     - Open. Done in the tree stage of run route-8 (midpoint latency, tap
+       chosen after the slew sizing and the pads), not yet routed clean. Take the SRAM latency midway between early and late, as the
        balance and the check do, and choose the tap after the slew sizing.
      - own clock tree check
    * - C4
@@ -325,7 +330,9 @@ and the figures of runs route-6, route-7 and signoff-2. All are open.
        that a later balance counts the added stage, and that balance has
        been removed.
      - moderate
-     - Open. Decide on the repeaters by one run with and one without them,
+     - Open. Trials of run route-8 without repeaters left leaf nets of 150
+       um at up to 226 ps of slew on the global route estimate, so they are
+       back at 15 um, before the pads, which count their stage. Decide on the repeaters by one run with and one without them,
        and state the choice and its reason in the plan.
      - none yet
    * - C7
@@ -420,7 +427,8 @@ and the figures of runs route-6, route-7 and signoff-2. All are open.
        repeaters) that the plan does not mention, so a value left in a shell
        changes the tree.
      - minor
-     - Open. Name the run behind the step figure, and state the variables
+     - Open. The environment variables are gone from the tree stage (run
+       route-8). Name the run behind the step figure, and state the variables
        and their defaults in the plan or remove them.
      - none yet
 

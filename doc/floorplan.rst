@@ -202,33 +202,41 @@ global route estimate:
   give them a macro tree balanced apart from the registers.
 - The tree builder works with the wire resistance of M5 (about 19 ohm/um)
   in place of the platform's estimate, from BUFx4, BUFx8 and BUFx12f cells
-  under a BUFx16f root. It keeps the same number of buffer levels from the
-  root to every leaf, gated or not, and its leaf clusters hold at most 16
-  registers within 30 um, so that no leaf drives a long star of wires.
+  under a BUFx16f root. Its leaf clusters hold at most 16 registers within
+  30 um.
+- The tree builder leaves some leaf buffers at the branch points of its
+  H-trees, up to 40 um from their registers. A leaf whose registers have
+  their centre more than 15 um away gets a BUFx12f at that centre, which
+  takes over the register pins.
+- Every tree buffer and clock gate whose loads see more than 45 ps of slew
+  at SS on placement estimates is sized up one step, in up to three rounds.
+  This also sizes each clock gate to its subtree.
+- The tree builder reaches the clock gates over 100 ps apart, while the
+  registers of one gated tree lie within about 20 ps. Each gated tree that
+  is early against the 90th percentile of the register latencies gets one
+  BUFx4 (about 10 ps at SS) in front of its gate in each round, until it is
+  within 7 ps. The offset is counted at SS against the 100 ps skew limit and
+  at FF against the 70 ps limit, and the target is fixed before padding.
 - Each SRAM gets a BUFx12f of its own. Its input taps one of the 24 nets of
   the ungated tree whose nearest load is closest to the SRAM, chosen by trial
   on placement estimates as the one that clocks the SRAM nearest the mean
   register latency at SS, with 0.2 ps charged for every um of wire. An SRAM
   clock pin loads 25 fF.
-- Every tree buffer and clock gate whose loads see more than 45 ps of slew
-  at SS on placement estimates is sized up one step, in up to three rounds.
-  This also sizes each clock gate to its subtree.
 
-After global routing, on its parasitic estimate at SS and FF:
+The global route stage writes the latency histogram of the registers at SS
+and FF on its estimate, before and after its timing repair, and the trials
+of the tree are judged on it. A trim of the tree by sizing on that estimate
+was tried and dropped (run route-8): it spread the registers further, and
+the repair after it stopped with EST-0104.
 
-- Every tree cell whose loads see more than 70 ps of slew at SS is sized up.
-  The SDC holds clock nets to 85 ps, and routed wires come out longer than
-  the estimate.
-- The leaf drivers (the tree buffers and clock gates that drive registers)
-  and the four SRAM clock buffers are sized one step at a time towards the
-  mean register latency, for up to six rounds. A cluster's offset is counted
-  at SS against the 100 ps skew limit and at FF against the 70 ps limit, and
-  an SRAM's against its 30 ps limit. One step of size moves a cluster by 2
-  to 10 ps. A step down that lifts the slew at its loads over 70 ps is taken
-  back.
-- The latency histogram of the registers at SS and FF is written to the
-  stage log before and after these edits and after timing repair, and the
-  trials of the tree are judged on it.
+Routed in run route-8, this tree missed badly. A few upper nets of the gated
+trees and of the top of the tree (for example the BUFx16f net that drives 11
+leaf buffers of ``u_neighbor_select.pair_clk[0]`` over 37 by 50 um) carried
+up to 460 ps of slew at SS, where the placement estimate had read under 45
+ps, and hold read -277.7 ps. The global route estimate had shown the same
+nets (555 ps) and the same hold (-330.6 ps) before the detailed route. The
+tree must be judged on the global route estimate, and its slew sizing must
+split a net that the largest buffer cannot drive.
 
 Every net that the tree stage makes is named apart from its driving
 instance, since a SPEF reader takes a net that has an instance's name for
@@ -255,13 +263,13 @@ while the stages are stalled. An SRAM clocked more than 30 ps away from the
 register mean would eat the setup uncertainty of its paths at SS and add to
 the hold of its inputs at FF.
 
-=====================================  ========  ========
+=======================================  ========  ========
 Clock tree limit (``clk``, ``cfg_clk``)  SS        FF
-=====================================  ========  ========
-Skew over all registers                100 ps    70 ps
-Insertion delay, registers and SRAMs   400 ps    260 ps
-SRAM clock from the register mean      30 ps     30 ps
-=====================================  ========  ========
+=======================================  ========  ========
+Skew over all registers                  100 ps    70 ps
+Insertion delay, registers and SRAMs     400 ps    260 ps
+SRAM clock from the register mean        30 ps     30 ps
+=======================================  ========  ========
 
 Timing at placement
 ~~~~~~~~~~~~~~~~~~~

@@ -18,14 +18,25 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Neither the tree nor the timing is repaired on this estimate. It read the clock latencies
-# up to 340 ps later than the placement estimate, 226 to 555 ps of slew on leaves that drive
-# 40 um clusters, and hold misses of 330 ps, and a trim of the tree on it spread the
-# registers further (trials of run route-8). The routed tree of run route-7 lay close to its
-# placement estimate. The detailed route is therefore gated on the placement estimate, as
-# repaired at the tree, and the ECO stage repairs on the routed parasitics.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# The tree is not trimmed here. A trim by sizing on this estimate spread the registers
+# further, and the timing repair after it in the same session stopped with EST-0104 (trials
+# of run route-8). The estimate itself proved close to the routed extraction: 555 and 460 ps
+# of slew on the worst tree net, -330.6 and -277.7 ps of hold (run route-8).
+
+# repair
+# The detailed route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the
+# Liberty limit, and an ECO after it reroutes the whole die at about 40 minutes a pass. So
+# hold is repaired here to 15 ps, and slew and capacitance to 10% inside their limits,
+# leaving the detailed route its own margin.
+global_route -start_incremental
+repair_design -verbose -slew_margin 10 -cap_margin 10
+repair_timing -setup -verbose -repair_tns 100
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+latency_histogram "repaired"
+report_clock_skew -setup
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 report_worst_slack -max

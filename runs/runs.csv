@@ -13,3 +13,6 @@ route-6,global_route (detailed route not run),1.3,0.0,12.6,0,not routed,13043 (d
 route-7,detail_route and ECO (one threshold voltage swap; no reroute),34.1 (extracted),0.0,1.9 (extracted),0,0 markers after 6 passes,13043 (design area),56
 signoff-2,signoff (route-7 final database),34.1,0.0,1.9,0,0 router markers; DRC passed on 50 of 247 windows,7300,55.5
 signoff-3,signoff (route-7 final database; pending list updated),34.1,0.0,1.9,0,0 router markers; DRC passed on 50 of 247 windows,7300,55.5
+route-8 trial B,global_route (tree without pads; stopped with EST-0104),47.9 (before repair),0.0,-32.5 (before repair),0,not routed,not recorded,54
+route-8 trial F,clock_tree (gated trees padded; placement estimate),not recorded,not recorded,not recorded,not routed,not routed,not recorded,54
+route-8,detail_route (padded tree with leaf repeaters; ECO stopped),-40.5 (extracted),not recorded,-277.7 (extracted),0,0 markers after 5 passes,12581 (design area),54
