@@ -159,7 +159,10 @@ clkbuf_leaf_1_clk                                   BUFx8     3       127.0 ps
 delaybuf_28_clk                                     BUFx16f   4       112.8 ps
 ==================================================  ========  ======  ========
 
-The first of them drives 11 leaf buffers spread over 37 by 50 um. On
+The first of them drives 11 leaf buffers spread over 37 by 50 um, and its
+routed wire is 342 um long (231.6 um on M5, 56.8 on M4, 26.8 on M6, 25.6 on
+M7) with 106 vias; the top net ``clknet_1_0_0_clk`` carries 259 um for 4
+loads. At 12 to 20 ohm/um such wires are more than a BUFx16f can drive. On
 placement estimates it read under 45 ps, and on the global route estimate
 555 ps: the global route estimate was right, and the earlier reading of it
 as far off, on which the global route stage had been made to skip its
