@@ -177,6 +177,25 @@ after 13 minutes. The run was stopped there: the tree had to be rebuilt in
 any case, and no time was left in the session for the views and sign-off.
 The ECO's resize and reroute path therefore has still not run.
 
+Trial W, after the run
+----------------------
+
+The same tree stage with ``-distance_between_buffers 25`` in place of
+``-balance_levels`` (trial W, from the same placed database) gave on the
+global route estimate, before any repair:
+
+=======================  =====================  =====================
+tree                     SS 1% / 95% / max      FF 1% / 95% / max
+=======================  =====================  =====================
+route-8                  312.5 / 464.0 / 690.0  184.2 / 306.0 / 500.4
+trial W                  301.7 / 393.8 / 429.7  178.9 / 248.9 / 282.1
+=======================  =====================  =====================
+
+with setup at -49.8 ps and hold at -97.9 ps (route-8: -110.6 and -330.6).
+Shorter buffer spacing cuts the worst nets, but the late 5% still lie 66 ps
+above the median at SS. The trial was stopped in its repair, and it is not
+in the committed flow.
+
 Outcome
 -------
 

@@ -106,7 +106,9 @@ Open, and listed in `signoff/pending` with their figures:
   ps and 39.8 ps on placement estimates, but routed badly. Attempts so far:
   the tree of route-5, the edits of route-6 and route-7, and the padded tree
   of route-8. Next: judge the tree on the global route estimate and split
-  any tree net that the largest buffer cannot drive, before padding.
+  any tree net that the largest buffer cannot drive, before padding. A
+  trial with buffers every 25 um along the tree (trial W in the route-8
+  record) cut the worst latency on that estimate from 690 to 430 ps at SS.
 - slack and electrical on the route-8 database (hold -277.7 ps, 829 slew
   misses), from the same tree nets.
 - the ECO stage's resize and reroute path, which has still not run on the
@@ -215,7 +217,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-A trial of `.ci/run` from a clean clone of commit e671de8 with an empty
+A trial of `.ci/run` from a clean clone of commit d6e6642 with an empty
 HOME passed all 8 steps in 14 minutes on 3 cores.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
