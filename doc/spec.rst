@@ -469,7 +469,11 @@ Hold slack at sign-off, SS, FF    5 ps        top-level timing margin
 Hold is closed with 5 ps of slack at SS and FF on extracted parasitics, since
 a flat timing run of the top reads a block's internal hold a few ps worse
 than the block alone. The flow repairs hold to 5 ps at the clock tree, to
-15 ps at global route, which leaves the detailed route room to move hold, and
-to 5 ps again in the ECO stage on the routed parasitics of each corner.
+10 ps at global route, and to 5 ps again in the ECO stage on the routed
+parasitics of each corner. The 5 ps added at global route is the spread
+between that stage's estimate and the extraction at FF, where hold binds
+(1% of the scan paths read more than 5.2 ps less at sign-off). Hold repair
+uses the HB4xp67 delay cell, which gives 34 ps at FF against 13 ps for a
+BUFx2.
 
 .. include:: floorplan.rst

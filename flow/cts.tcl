@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 open_stage 3_3_detail_place {SS FF}
 source [file dirname [info script]]/netlist_walk.tcl
 source [file dirname [info script]]/clock_sizing.tcl
+source [file dirname [info script]]/hold.tcl
 set sdc [file dirname [info script]]/../constraints/func.sdc
 read_sdc $sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,16 +20,17 @@ set block [ord::get_db_block]
 # same two stages below one common tree. Each gate's registers are split in halves, across
 # the longer side of their box each time, until a cluster holds at most 16 registers within
 # 25 um (width plus height of its box), and each cluster gets a leaf buffer at its centre.
-# The leaf buffers of a gate are grouped the same way, at most 4 within 25 um, and the gate
+# The leaf buffers of a gate are grouped the same way, at most 8 within 40 um, and the gate
 # is cloned once for each group: the clones share its clock, enable and test enable, and
 # each sits at the centre of its group and drives it. The free registers of clk get leaf
-# buffers the same way, and each group of them a buffer in place of a gate. A clone for
-# every 8 registers (run route-9) balanced as well, but the tree above the 1,760 clones
-# kept switching while the stages stalled, at 32.4% of full-load power.
+# buffers the same way, and each group of them a buffer in place of a gate.
+# The tree above the clones keeps switching while the stages stall. A clone for every 8
+# registers (run route-9) put 32.4% of full-load power there, and groups of 4 leaves within
+# 25 um left 494 sinks and two thirds of the stalled power in the tree (run hold-1).
 set leaf_size 16
 set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
-set group_size 4
-set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
+set group_size 8
+set group_span [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # the sides of the box of items {object x y}
 proc box_sides {items} {
@@ -162,13 +164,14 @@ foreach inst [$block getInsts] {
 # ASAP7's wires (about 20 ohm/um on M4 and M5) gave 183 ps of slew at SS where a BUFx16f
 # drove 17 of them over 30 by 20 um, the end of an H-tree that stopped at 15 sinks a branch,
 # and 171 ps where the tree builder's clusters left 11 cluster buffers on one branch over 80
-# by 50 um (trials of run route-9). The upper nets get a buffer every 25 um: at the default
-# spacing some carried over 300 um of wire from one buffer (run route-8).
+# by 50 um (trials of run route-9). The upper nets get a buffer every 50 um: at the default
+# spacing some carried over 300 um of wire from one buffer (run route-8), and at 25 um the
+# tree held 285 large buffers for 494 sinks (run hold-1).
 repair_clock_inverters
 set_max_fanout 8 [current_design]
 clock_tree_synthesis -clk_nets {clk cfg_clk} \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 25 -repair_clock_nets
+    -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 50 -repair_clock_nets
 # The constraints set no fanout limit, and this one must not reach the repairs below.
 set_max_fanout 100000 [current_design]
 
@@ -257,10 +260,11 @@ detailed_placement
 
 # clock slew
 # The specification holds every clock pin to sharp edges. Each tree buffer and clock gate
-# whose loads see more than 45 ps of slew at SS, with placement estimates, is sized up one
+# whose loads see more than 55 ps of slew at SS, with placement estimates, is sized up one
 # step, in up to five rounds, since routed wires come out longer than the estimates. This
-# also sizes each clock gate to its cluster.
-size_for_slew $block placement 45.0 5
+# also sizes each clock gate to its cluster. At 45 ps most of the H-tree ended as BUFx16f,
+# while sign-off read 31.3 ps at TT against its 60 ps (release 1.0, run hold-1).
+size_for_slew $block placement 55.0 5
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -441,7 +445,7 @@ report_tns
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100
-repair_timing -hold -hold_margin 5 -verbose
+repair_hold 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/hold.tcl
 open_stage 5_2_detail_route {SS FF}
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/func.sdc
@@ -159,7 +160,7 @@ if {!$repair} {
     repair_design -verbose
     size_up_drivers
     repair_timing -setup -verbose -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin -verbose -skip_pin_swap -skip_buffer_removal
+    repair_hold $hold_margin -skip_pin_swap -skip_buffer_removal
 
     # Unchanged cells are locked, so that only new and resized cells move when legalised.
     set locked {}

@@ -6,6 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/netlist_walk.tcl
 source [file dirname [info script]]/clock_sizing.tcl
+source [file dirname [info script]]/hold.tcl
 set block [ord::get_db_block]
 
 source [file dirname [info script]]/routing_layers.tcl
@@ -24,14 +25,18 @@ report_tns
 # of slew on the worst tree net, -330.6 and -277.7 ps of hold (run route-8).
 
 # repair
-# The detailed route of run route-5 moved hold by -6.5 ps and left two slews 2.5% over the
-# Liberty limit, and an ECO after it reroutes the whole die at about 40 minutes a pass. So
-# hold is repaired here to 15 ps, and slew and capacitance to 10% inside their limits,
-# leaving the detailed route its own margin.
+# The detailed route of run route-5 left two slews 2.5% over the Liberty limit, so slew and
+# capacitance are repaired to 10% inside their limits. Hold is repaired to 10 ps, the 5 ps
+# that sign-off keeps plus the spread between this estimate and sign-off's extraction at FF:
+# on the release 1.0 layout, sign-off read 1.0 ps less than this estimate at the median of
+# the scan paths and 5.2 ps less at their 1st percentile, 1.6 and 8.7 ps less on the other
+# register paths (run hold-1). The few paths beyond that are left to the ECO stage, which
+# repairs to 5 ps on the routed parasitics. At 15 ps, 2,096 scan paths between registers
+# of one leaf buffer took a buffer each for slack that they had.
 global_route -start_incremental
 repair_design -verbose -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose -repair_tns 100
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

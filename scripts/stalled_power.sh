@@ -7,6 +7,8 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 jobs=${NUM_CORES:-4}
 openroad=${OPENROAD:-openroad}
 limit=18
+ratio_goal=14
+full_goal=27.0
 
 fail() {
     echo "stalled_power: FAIL $1"
@@ -134,9 +136,18 @@ read -r name internal switching leakage full_total share < "$out/full.figures"
 read -r name internal switching leakage stall_total share < "$out/stall.figures"
 ratio=$(awk -v full="$full_total" -v stall="$stall_total" 'BEGIN {printf "%.1f", 100 * stall / full}')
 echo "stalled_power: done in $(($(date +%s) - start)) s"
-if awk -v ratio="$ratio" -v limit="$limit" 'BEGIN {exit !(ratio <= limit)}'; then
-    echo "stalled_power: PASS ratio $ratio% (limit $limit%)"
-else
-    echo "stalled_power: FAIL ratio $ratio% (limit $limit%)"
-    exit 1
-fi
+
+# the specification's limit, then the goals of release 1.1
+status=0
+verdict() {
+    if awk -v value="$2" -v bound="$3" 'BEGIN {exit !(value <= bound)}'; then
+        echo "stalled_power: PASS $1 $2$4 (at most $3$4)"
+    else
+        echo "stalled_power: FAIL $1 $2$4 (at most $3$4)"
+        status=1
+    fi
+}
+verdict "ratio" "$ratio" "$limit" "%"
+verdict "ratio goal" "$ratio" "$ratio_goal" "%"
+verdict "full-load goal" "$full_total" "$full_goal" " mW"
+exit $status

@@ -7,6 +7,12 @@ synth = "build/boundary_handler/synth/1_2_yosys.v"
 odb = "build/boundary_handler/final.odb"
 gds = "build/boundary_handler/final.gds"
 
+# release 1.1: hold repair by delay cells at a margin from measured correlation, and a
+# leaner tree above the clock gates; release 1.0 placed 48,472 cells
+[[goal]]
+figure = "placed_cells"
+max = 45500
+
 [power]
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
