@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # same two stages below one common tree. Each gate's registers are split in halves, across
 # the longer side of their box each time, until a cluster holds at most 16 registers within
 # 25 um (width plus height of its box), and each cluster gets a leaf buffer at its centre.
-# The leaf buffers of a gate are grouped the same way, at most 8 within 40 um, and the gate
+# The leaf buffers of a gate are grouped the same way, at most 8 within 30 um, and the gate
 # is cloned once for each group: the clones share its clock, enable and test enable, and
 # each sits at the centre of its group and drives it. The free registers of clk get leaf
 # buffers the same way, and each group of them a buffer in place of a gate.
@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 set leaf_size 16
 set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
 set group_size 8
-set group_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set group_span [expr {30 * [$block getDbUnitsPerMicron]}]
 
 # the sides of the box of items {object x y}
 proc box_sides {items} {
@@ -164,14 +164,15 @@ foreach inst [$block getInsts] {
 # ASAP7's wires (about 20 ohm/um on M4 and M5) gave 183 ps of slew at SS where a BUFx16f
 # drove 17 of them over 30 by 20 um, the end of an H-tree that stopped at 15 sinks a branch,
 # and 171 ps where the tree builder's clusters left 11 cluster buffers on one branch over 80
-# by 50 um (trials of run route-9). The upper nets get a buffer every 50 um: at the default
-# spacing some carried over 300 um of wire from one buffer (run route-8), and at 25 um the
-# tree held 285 large buffers for 494 sinks (run hold-1).
+# by 50 um (trials of run route-9). The upper nets get a buffer every 25 um: at the default
+# spacing some carried over 300 um of wire from one buffer (run route-8), and at 50 um the
+# port nets and the first split nets read 130 to 156 ps at SS on the global route estimate
+# (trials R2 and R6 of run hold-2).
 repair_clock_inverters
 set_max_fanout 8 [current_design]
 clock_tree_synthesis -clk_nets {clk cfg_clk} \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 50 -repair_clock_nets
+    -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 25 -repair_clock_nets
 # The constraints set no fanout limit, and this one must not reach the repairs below.
 set_max_fanout 100000 [current_design]
 
@@ -256,6 +257,26 @@ proc shorten_tree_nets {block span reach} {
         $pulled [expr {$reach / $dbu}] $split [expr {$span / $dbu}]]
 }
 shorten_tree_nets $block [expr {20 * $dbu}] [expr {15 * $dbu}]
+
+# root buffers beside their ports
+# The split above can clone the root buffer of clk and move both halves to their loads, and
+# with buffers 50 um apart they stood 40 to 80 um from the port, whose own net then read
+# 129 ps at SS on the global route estimate (trial R2 of run hold-2). Each root buffer is
+# moved to the core edge at its port, so that the port drives a short net.
+set core [$block getCoreArea]
+foreach port {clk cfg_clk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 
 # clock slew
@@ -356,21 +377,6 @@ proc chain_registers {block chain} {
     }
 }
 
-# drivers from the clock port down to a register's leaf
-proc tree_path {inst} {
-    set path {}
-    set net [[$inst findITerm CLK] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
-        if {$driver eq ""} { error "cts: no clock driver above [$inst getName]" }
-        set cell [$driver getInst]
-        set path [linsert $path 0 [$cell getName]]
-        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$cell findITerm $input] getNet]
-    }
-    return $path
-}
-
 proc distance {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -388,7 +394,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
     set leaves {}
     foreach segment $segments {
-        dict lappend leaves [tree_path [lindex $segment 0]] $segment
+        dict lappend leaves [clock_cells [lindex $segment 0]] $segment
     }
 
     set position [centre [$block findInst scan_in_buffer_$chain]]

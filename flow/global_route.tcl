@@ -19,6 +19,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# clock slew on this estimate
+# The tree stage sizes on placement estimates, which gave a clone's net of 4 leaf buffers
+# over 29 by 6 um about 7 fF of wire where this estimate gave 19.5 fF and 157 ps at SS, and
+# the repairs below leave clock nets alone (trial R2 of run hold-2). So each tree cell whose
+# loads read over 70 ps at SS here is sized up, one step in each of up to five rounds on the
+# parasitics of this route, enough to take an ICGx1 to ICGx5, and the changed nets are
+# routed again. A clock net still over the SDC's 85 ps stops the stage.
+global_route -start_incremental
+size_for_slew $block none 70.0 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set slow {}
+foreach net [clock_net_list $block] {
+    set slew [load_slew $net]
+    if {$slew > 85.0} { lappend slow [format "%s %.1f ps" [$net getName] $slew] }
+}
+if {[llength $slow]} { error "global_route: clock nets over 85 ps at SS\n[join $slow \n]" }
+latency_histogram "tree sized"
+
 # The tree is not trimmed here. A trim by sizing on this estimate spread the registers
 # further, and the timing repair after it in the same session stopped with EST-0104 (trials
 # of run route-8). The estimate itself proved close to the routed extraction: 555 and 460 ps

@@ -38,3 +38,19 @@ proc follower {inst} {
     }
     return ""
 }
+
+# clock cells from the clock port down to a register's or an SRAM's clock pin
+proc clock_cells {inst} {
+    set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+    set net [[$inst findITerm $pin] getNet]
+    set path {}
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "no clock driver above [$inst getName]" }
+        set cell [$driver getInst]
+        set path [linsert $path 0 [$cell getName]]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return $path
+}

@@ -30,23 +30,6 @@ switch -- $parasitics {
     }
 }
 
-# clock cells from the port down to a cell's clock pin, or {} for a port
-proc clock_path {inst} {
-    if {$inst eq "NULL"} { return {} }
-    set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
-    set net [[$inst findITerm $pin] getNet]
-    set path {}
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
-        if {$driver eq ""} break
-        set cell [$driver getInst]
-        set path [linsert $path 0 [$cell getName]]
-        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$cell findITerm $input] getNet]
-    }
-    return $path
-}
-
 # the last clock cell that launch and capture share, as a level of the tree
 proc shared_level {launch capture} {
     if {![llength $launch] || ![llength $capture]} { return port }
@@ -65,6 +48,11 @@ proc shared_level {launch capture} {
         return group
     }
     return tree
+}
+
+proc clock_of {inst} {
+    if {$inst eq "NULL"} { return {} }
+    return [clock_cells $inst]
 }
 
 proc unit_of {name} {
@@ -140,7 +128,7 @@ proc record {corner end} {
     } else {
         set launch_unit [unit_of $start_name]
     }
-    set shared [shared_level [clock_path $launch_inst] [clock_path $capture_inst]]
+    set shared [shared_level [clock_of $launch_inst] [clock_of $capture_inst]]
     set capture_unit [unit_of $end_name]
     set buffers [expr {[info exists ::buffered] && [dict exists $::buffered $end_name]
         ? [dict get $::buffered $end_name] : 0}]
