@@ -338,9 +338,12 @@ open, since that tree missed once routed.
        try of run route-7 and has not run since. No check reads the 5 ps,
        since sign-off passes hold at 0 ps.
      - moderate
-     - Open. Repair hold to 20 ps at global route, and state which check,
-       if any, holds the final 5 ps.
-     - ECO stage log
+     - Fixed in release 1.1. The global route margin is 10 ps, set from
+       the measured spread between that stage's estimate and sign-off's
+       extraction at FF (run hold-1), and the ECO stage repairs to 5 ps on
+       the routed parasitics. The final 5 ps is read by the ECO stage
+       only.
+     - ECO stage log, run hold-1
    * - C8
      - The SDC now holds data nets to 250 ps. Run signoff-2 read a worst
        data slew of 316.7 ps at SS against the Liberty's 320 ps, so the
@@ -361,7 +364,9 @@ open, since that tree missed once routed.
        cover may be gone. In run route-6, trial E, the two repairs added
        2,120 and 3,403 hold buffers.
      - moderate
-     - Open. Repair hold only after the balance at global route.
+     - Open in part. The balance is gone. In release 1.0 the two repairs
+       added 1,503 and 3,844 BUFx2. Release 1.1 repairs with delay cells
+       at a margin from measured correlation (run hold-2).
      - global route log
    * - C10
      - The global route stage reads the SDC before any parasitics are
@@ -477,8 +482,10 @@ open, since that tree missed once routed.
        estimate, and in run route-8 that estimate read 555 ps on the worst
        tree net, which routed at 460 ps.
      - moderate
-     - Open. Stop the global route stage when a clock net reads over 85 ps
-       at SS on its estimate.
+     - Fixed in release 1.1. The global route stage sizes every tree cell
+       whose loads read over 70 ps at SS on its estimate, in up to five
+       rounds, and stops when a clock net still reads over 85 ps. It
+       stopped trials R3 to R6 of run hold-2.
      - global route log
    * - C20
      - The clones alone take about half of the four points of utilization

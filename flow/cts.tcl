@@ -32,50 +32,6 @@ set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
 set group_size 8
 set group_span [expr {30 * [$block getDbUnitsPerMicron]}]
 
-# the sides of the box of items {object x y}
-proc box_sides {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-# width plus height of the items' box
-proc box_size {items} { return [tcl::mathop::+ {*}[box_sides $items]] }
-
-# items in order across the longer side of their box
-proc sorted_across {items} {
-    lassign [box_sides $items] width height
-    return [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-}
-
-# items in clusters of at most size items within a box of width plus height at most span
-proc clusters_of {items size span} {
-    if {[llength $items] <= $size && [box_size $items] <= $span} { return [list $items] }
-    set sorted [sorted_across $items]
-    set half [expr {[llength $items] / 2}]
-    return [concat [clusters_of [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [clusters_of [lrange $sorted $half end] $size $span]]
-}
-
-proc load_items {net} {
-    set items {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend items [list $iterm {*}[centre [$iterm getInst]]]
-    }
-    return $items
-}
-
-proc place_at_centre {inst items} {
-    set count [llength $items]
-    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-}
-
 # A buffer at the centre of each cluster of a net's loads takes over that cluster.
 proc add_buffers {block net master clusters prefix} {
     set inputs {}
@@ -113,21 +69,7 @@ foreach gate $gates {
     place_at_centre $gate [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {
-        set name "[$gate getName]_clone_[incr index]"
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach iterm [$gate getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        [$clone findITerm GCLK] connect $output
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        place_at_centre $clone $group
+        clone_gate $block $gate "[$gate getName]_clone_[incr index]" $group
         incr clones
     }
 }

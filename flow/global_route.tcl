@@ -25,9 +25,26 @@ report_tns
 # the repairs below leave clock nets alone (trial R2 of run hold-2). So each tree cell whose
 # loads read over 70 ps at SS here is sized up, one step in each of up to five rounds on the
 # parasitics of this route, enough to take an ICGx1 to ICGx5, and the changed nets are
-# routed again. A clock net still over the SDC's 85 ps stops the stage.
+# routed again. A clock gate that still drives a net over the SDC's 85 ps at ICGx5 is
+# cloned once more, for the half of its leaf buffers across the longer side of their box:
+# a clone in the crowded neighbour select read 85.3 ps there (trial R5). Any other clock
+# net over 85 ps stops the stage.
 global_route -start_incremental
 size_for_slew $block none 70.0 5
+set split 0
+foreach net [clock_net_list $block] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [load_slew $net] <= 85.0} continue
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sorted [sorted_across [load_items $net]]
+    set half [expr {[llength $sorted] / 2}]
+    if {$half == 0} continue
+    clone_gate $block $gate "[$gate getName]_split" [lrange $sorted $half end]
+    place_at_centre $gate [lrange $sorted 0 [expr {$half - 1}]]
+    incr split
+}
+puts "global_route: $split clock gates split for slew"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
