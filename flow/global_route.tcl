@@ -23,12 +23,13 @@ report_tns
 # The tree stage sizes on placement estimates, which gave a clone's net of 4 leaf buffers
 # over 29 by 6 um about 7 fF of wire where this estimate gave 19.5 fF and 157 ps at SS, and
 # the repairs below leave clock nets alone (trial R2 of run hold-2). So each tree cell whose
-# loads read over 70 ps at SS here is sized up, one step in each of up to five rounds on the
-# parasitics of this route, enough to take an ICGx1 to ICGx5, and the changed nets are
-# routed again. A clock gate that still drives a net over the SDC's 85 ps at ICGx5 is
-# cloned once more, for the half of its leaf buffers across the longer side of their box:
-# a clone in the crowded neighbour select read 85.3 ps there (trial R5). Any other clock
-# net over 85 ps stops the stage.
+# loads read over 70 ps at SS here is sized up, one step in each of up to five rounds,
+# enough to take an ICGx1 to ICGx5. A clock gate that still drives a net over the SDC's
+# 85 ps at ICGx5 is cloned once more, for the half of its leaf buffers across the longer
+# side of their box: a clone in the crowded neighbour select read 85.3 ps there (trial R5).
+# The sizing shares one incremental route with the repairs below, since a second one after
+# a new estimate stopped with EST-0104 (trial R5, as in run route-8). Any clock net over
+# 85 ps after the repairs stops the stage.
 global_route -start_incremental
 size_for_slew $block none 70.0 5
 set split 0
@@ -45,21 +46,6 @@ foreach net [clock_net_list $block] {
     incr split
 }
 puts "global_route: $split clock gates split for slew"
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-set slow {}
-foreach net [clock_net_list $block] {
-    set slew [load_slew $net]
-    if {$slew > 85.0} { lappend slow [format "%s %.1f ps" [$net getName] $slew] }
-}
-if {[llength $slow]} { error "global_route: clock nets over 85 ps at SS\n[join $slow \n]" }
-latency_histogram "tree sized"
-
-# The tree is not trimmed here. A trim by sizing on this estimate spread the registers
-# further, and the timing repair after it in the same session stopped with EST-0104 (trials
-# of run route-8). The estimate itself proved close to the routed extraction: 555 and 460 ps
-# of slew on the worst tree net, -330.6 and -277.7 ps of hold (run route-8).
 
 # repair
 # The detailed route of run route-5 left two slews 2.5% over the Liberty limit, so slew and
@@ -70,7 +56,6 @@ latency_histogram "tree sized"
 # register paths (run hold-1). The few paths beyond that are left to the ECO stage, which
 # repairs to 5 ps on the routed parasitics. At 15 ps, 2,096 scan paths between registers
 # of one leaf buffer took a buffer each for slack that they had.
-global_route -start_incremental
 repair_design -verbose -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose -repair_tns 100
 repair_hold 10
@@ -78,6 +63,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 latency_histogram "repaired"
+set slow {}
+foreach net [clock_net_list $block] {
+    set slew [load_slew $net]
+    if {$slew > 85.0} { lappend slow [format "%s %.1f ps" [$net getName] $slew] }
+}
+if {[llength $slow]} { error "global_route: clock nets over 85 ps at SS\n[join $slow \n]" }
 report_clock_skew -setup
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
