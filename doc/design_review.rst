@@ -338,7 +338,7 @@ open, since that tree missed once routed.
        try of run route-7 and has not run since. No check reads the 5 ps,
        since sign-off passes hold at 0 ps.
      - moderate
-     - Fixed in release 1.1. The global route margin is 10 ps, set from
+     - Fixed. The global route margin is 10 ps, set from
        the measured spread between that stage's estimate and sign-off's
        extraction at FF (run hold-1), and the ECO stage repairs to 5 ps on
        the routed parasitics. The final 5 ps is read by the ECO stage
@@ -365,8 +365,8 @@ open, since that tree missed once routed.
        2,120 and 3,403 hold buffers.
      - moderate
      - Open in part. The balance is gone. In release 1.0 the two repairs
-       added 1,503 and 3,844 BUFx2. Release 1.1 repairs with delay cells
-       at a margin from measured correlation (run hold-2).
+       added 1,503 and 3,844 BUFx2. With delay cells and a margin from
+       measured correlation they add 675 and 586 (trial R1 of run hold-2).
      - global route log
    * - C10
      - The global route stage reads the SDC before any parasitics are
@@ -482,10 +482,10 @@ open, since that tree missed once routed.
        estimate, and in run route-8 that estimate read 555 ps on the worst
        tree net, which routed at 460 ps.
      - moderate
-     - Fixed in release 1.1. The global route stage sizes every tree cell
-       whose loads read over 70 ps at SS on its estimate, in up to five
-       rounds, and stops when a clock net still reads over 85 ps. It
-       stopped trials R3 to R6 of run hold-2.
+     - Fixed. The global route stage stops when a clock net reads over
+       85 ps at SS on its estimate after the repairs. It stopped trials R3
+       to R6 of run hold-2. Sizing clock cells in that stage stopped the
+       repair after it with EST-0104 (trial R5).
      - global route log
    * - C20
      - The clones alone take about half of the four points of utilization

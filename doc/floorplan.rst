@@ -202,20 +202,20 @@ common tree:
   most 16 registers in a box of at most 25 um in width plus height. Each
   cluster gets a leaf buffer (BUFx4, sized later) at its centre.
 - Gates over groups of leaves. The leaf buffers of a gate are grouped the
-  same way, at most 8 within 40 um, and the gate is cloned once for each
+  same way, at most 4 within 25 um, and the gate is cloned once for each
   group: every clone shares the gate's clock, enable and test enable, sits
   at the centre of its group and drives its leaf buffers. The 247 free
   registers of ``clk`` get leaf buffers the same way, and each group of
-  them a BUFx4 in place of a gate. This gives 282 clock gates over 1,084
-  leaf buffers, and 18 free group buffers over 38 leaf buffers (trial R2
-  of run hold-2). A clone is the RTL's gate placed once more; the equivalence
+  them a BUFx4 in place of a gate. This gives 471 clock gates over 1,084
+  leaf buffers, and 23 free group buffers over 38 leaf buffers (run
+  route-9). A clone is the RTL's gate placed once more; the equivalence
   check compares clock gates as enables.
 - One tree over the gates. The tree builder gets only the two port nets
   and leaves the nets below the gates as they are. Its sinks are not
   clustered, and a fanout limit of 8, set for the tree builder alone, lets
   its H-tree divide the die until no branch drives more than 8 gates, so
   that every path from ``clk`` to a gate passes the same number of
-  buffers. The upper nets get a buffer every 50 um.
+  buffers. The upper nets get a buffer every 25 um.
 - Long nets pulled and split. The H-tree leaves some of its buffers at
   branch points away from their loads, many of them pushed aside by the
   SRAMs. Each tree buffer more than 15 um from the centre of its loads,
@@ -224,7 +224,7 @@ common tree:
   of the tree with three loads or more in a box wider plus higher than
   20 um is split in two across the longer side, and its driver is cloned for
   the second half, so that both halves keep the same depth.
-- Slew. Every tree buffer and clock gate whose loads see more than 55 ps of
+- Slew. Every tree buffer and clock gate whose loads see more than 45 ps of
   slew at SS on placement estimates is sized up one step, in up to five
   rounds. This sizes each clock gate to its cluster.
 - SRAMs. The SRAM clock pins are taken off the tree before it is built.
@@ -267,21 +267,17 @@ K10    leaf buffers by 16 within 25 um, gates      73.9             46.0        
        cloned by 4 leaves within 25 um; as K7
 =====  ==========================================  ===============  ===============  ==============
 
-The tree above the gates switches in every cycle, stalled or not. In
-release 1.0 (K10) it held 285 large buffers for 494 sinks and drew two
-thirds of the stalled standard-cell power (run hold-1), so release 1.1
-groups up to 8 leaf buffers within 40 um under each clone, spaces the
-buffers of the upper nets 50 um apart and sizes them to 55 ps. On the
-global route estimate, after repair (run hold-2):
-
-=====  =================================  ==========  ==========  ============  ============
-Trial  Tree                               SS skew     FF skew     Stalled, est  Sinks above
-                                          (ps)        (ps)        (ratio)       the gates
-=====  =================================  ==========  ==========  ============  ============
-R1     K10 (release 1.0)                  80.8        51.9        16.3%         494
-R2     groups of 8 within 40 um, 50 um    86.3        53.8        12.2%         300
-       buffer spacing, 55 ps sizing
-=====  =================================  ==========  ==========  ============  ============
+The tree above the gates switches in every cycle, stalled or not. With
+K10 it holds 285 large buffers for 494 sinks and draws two thirds of the
+stalled standard-cell power (run hold-1). Groups of up to 8 leaf buffers
+within 40 um under each clone, buffers 50 um apart and sizing to 55 ps cut
+the stalled ratio from 16.3% to 12.2% on placement estimates (trial R2 of
+run hold-2), but left clone and port nets at up to 157 ps at SS on the
+global route estimate. Narrower groups (30 um) and buffers 25 um apart
+still left one clone at ICGx5 over 85 ps, and sizing and a further clone
+inside the global route stage stopped its repair with EST-0104 (trials R3
+to R6). The global route stage now stops on any clock net over 85 ps at SS
+on its estimate.
 
 K7 routed and signed off its slack, clocks and electrical checks (skew
 56.8 ps at SS and 45.1 ps at FF), but the tree above its 1,760 clock gates

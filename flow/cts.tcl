@@ -20,17 +20,18 @@ set block [ord::get_db_block]
 # same two stages below one common tree. Each gate's registers are split in halves, across
 # the longer side of their box each time, until a cluster holds at most 16 registers within
 # 25 um (width plus height of its box), and each cluster gets a leaf buffer at its centre.
-# The leaf buffers of a gate are grouped the same way, at most 8 within 30 um, and the gate
+# The leaf buffers of a gate are grouped the same way, at most 4 within 25 um, and the gate
 # is cloned once for each group: the clones share its clock, enable and test enable, and
 # each sits at the centre of its group and drives it. The free registers of clk get leaf
 # buffers the same way, and each group of them a buffer in place of a gate.
 # The tree above the clones keeps switching while the stages stall. A clone for every 8
-# registers (run route-9) put 32.4% of full-load power there, and groups of 4 leaves within
-# 25 um left 494 sinks and two thirds of the stalled power in the tree (run hold-1).
+# registers (run route-9) put 32.4% of full-load power there, and these groups leave two
+# thirds of the stalled power in the tree (run hold-1). Wider groups cut it, but left clone
+# nets over 85 ps at SS on the global route estimate (trials R2 to R6 of run hold-2).
 set leaf_size 16
 set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
-set group_size 8
-set group_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set group_size 4
+set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
 
 # A buffer at the centre of each cluster of a net's loads takes over that cluster.
 proc add_buffers {block net master clusters prefix} {
@@ -200,34 +201,14 @@ proc shorten_tree_nets {block span reach} {
 }
 shorten_tree_nets $block [expr {20 * $dbu}] [expr {15 * $dbu}]
 
-# root buffers beside their ports
-# The split above can clone the root buffer of clk and move both halves to their loads, and
-# with buffers 50 um apart they stood 40 to 80 um from the port, whose own net then read
-# 129 ps at SS on the global route estimate (trial R2 of run hold-2). Each root buffer is
-# moved to the core edge at its port, so that the port drives a short net.
-set core [$block getCoreArea]
-foreach port {clk cfg_clk} {
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-}
 detailed_placement
 
 # clock slew
 # The specification holds every clock pin to sharp edges. Each tree buffer and clock gate
-# whose loads see more than 55 ps of slew at SS, with placement estimates, is sized up one
+# whose loads see more than 45 ps of slew at SS, with placement estimates, is sized up one
 # step, in up to five rounds, since routed wires come out longer than the estimates. This
-# also sizes each clock gate to its cluster. At 45 ps most of the H-tree ended as BUFx16f,
-# while sign-off read 31.3 ps at TT against its 60 ps (release 1.0, run hold-1).
-size_for_slew $block placement 55.0 5
+# also sizes each clock gate to its cluster.
+size_for_slew $block placement 45.0 5
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc

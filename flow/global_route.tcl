@@ -19,33 +19,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# clock slew on this estimate
-# The tree stage sizes on placement estimates, which gave a clone's net of 4 leaf buffers
-# over 29 by 6 um about 7 fF of wire where this estimate gave 19.5 fF and 157 ps at SS, and
-# the repairs below leave clock nets alone (trial R2 of run hold-2). So each tree cell whose
-# loads read over 70 ps at SS here is sized up, one step in each of up to five rounds,
-# enough to take an ICGx1 to ICGx5. A clock gate that still drives a net over the SDC's
-# 85 ps at ICGx5 is cloned once more, for the half of its leaf buffers across the longer
-# side of their box: a clone in the crowded neighbour select read 85.3 ps there (trial R5).
-# The sizing shares one incremental route with the repairs below, since a second one after
-# a new estimate stopped with EST-0104 (trial R5, as in run route-8). Any clock net over
-# 85 ps after the repairs stops the stage.
-global_route -start_incremental
-size_for_slew $block none 70.0 5
-set split 0
-foreach net [clock_net_list $block] {
-    set driver [driver_of $net]
-    if {$driver eq "" || [load_slew $net] <= 85.0} continue
-    set gate [$driver getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set sorted [sorted_across [load_items $net]]
-    set half [expr {[llength $sorted] / 2}]
-    if {$half == 0} continue
-    clone_gate $block $gate "[$gate getName]_split" [lrange $sorted $half end]
-    place_at_centre $gate [lrange $sorted 0 [expr {$half - 1}]]
-    incr split
-}
-puts "global_route: $split clock gates split for slew"
+# The tree is not trimmed or sized here. A trim by sizing on this estimate spread the
+# registers further, and the timing repair after it in the same session stopped with
+# EST-0104 (trials of run route-8), as did sizing and a gate clone for slew (trial R5 of run
+# hold-2). The estimate itself proved close to the routed extraction: 555 and 460 ps of
+# slew on the worst tree net, -330.6 and -277.7 ps of hold (run route-8).
 
 # repair
 # The detailed route of run route-5 left two slews 2.5% over the Liberty limit, so slew and
@@ -56,6 +34,7 @@ puts "global_route: $split clock gates split for slew"
 # register paths (run hold-1). The few paths beyond that are left to the ECO stage, which
 # repairs to 5 ps on the routed parasitics. At 15 ps, 2,096 scan paths between registers
 # of one leaf buffer took a buffer each for slack that they had.
+global_route -start_incremental
 repair_design -verbose -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose -repair_tns 100
 repair_hold 10
@@ -63,6 +42,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 latency_histogram "repaired"
+
+# clock slew
+# The repairs leave clock nets alone, and the tree stage sizes them on placement estimates
+# only, so a clock net over the SDC's 85 ps at SS on this estimate stops the stage before
+# the detailed route. Trials with wider gate groups stopped here on clone nets of up to
+# 157 ps, whose wire the placement estimate put at a third of this one (run hold-2).
 set slow {}
 foreach net [clock_net_list $block] {
     set slew [load_slew $net]

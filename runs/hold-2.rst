@@ -19,13 +19,13 @@ Changes
   sign-off margin of 5 ps plus the 1% spread of the scan paths between its
   estimate and sign-off's extraction at FF (run hold-1). The ECO stage
   still repairs to 5 ps on the routed parasitics.
-- Each clock gate clone drives up to 8 leaf buffers, where release 1.0 had
-  4 within 25 um.
-- The global route stage sizes every tree cell whose loads read over
-  70 ps at SS on its estimate, clones a gate again where its largest size
-  is not enough, and stops on any other clock net over 85 ps. The tree
-  stage sizes on placement estimates, which read a clone's net of
-  19.5 fF on the global route estimate at about 7 fF.
+- The global route stage stops on any clock net over 85 ps at SS on its
+  estimate after the repairs. The tree stage sizes on placement estimates,
+  which put a clone's net of 19.5 fF on the global route estimate at about
+  7 fF.
+- Tried and not kept: wider groups of leaf buffers under each clock gate
+  clone, buffers further apart in the upper tree, and clock sizing at
+  global route (trials R2 to R6).
 
 Trials
 ------
@@ -63,8 +63,30 @@ route, and each stopped there. Buffers every 50 um left the port and first
 split nets at 130 to 156 ps whatever the root placement (R3, R6), and
 groups within 40 um left clones at ICGx5 over 85 ps (R4). R5, with groups
 within 30 um and buffers every 25 um, stopped on one clone in the neighbour
-select at 85.3 ps after three rounds, and at ICGx5 after five. That gate
-is now cloned again for half of its leaf buffers.
+select at 85.3 ps after three rounds, and at ICGx5 after five. Cloning that
+gate once more for half of its leaf buffers brought every clock net under
+85 ps (skew 78.0 ps at SS and 45.8 ps at FF on the estimate), but the
+repair that followed in the same incremental route stopped::
+
+   global_route: 1 clock gates split for slew
+   [ERROR EST-0104] inconsistent parasitics state
+
+and a second incremental route after a new estimate stopped the same way.
+Run route-8 had met EST-0104 after sizing on this estimate as well.
+
+The flow keeps the release 1.0 tree with the new hold repair (R1), and the
+stop on clock slew at global route. R7 is that flow from the placed
+database, through the global route stage.
+
+Open
+----
+
+The stalled-power goals (14% and 27.0 mW) are not met by the tree that the
+flow keeps: R1 reads 16.3% and 26.14 mW on placement estimates, against
+16.3% for release 1.0 on the same estimates. The smaller tree above the
+gates needs its clone nets sized or split before the global route stage,
+on an estimate that sees their routed wire, or a repair order that
+EST-0104 does not stop. No full run of release 1.1 has been made.
 
 The stalled-power goals of the check, 14% and 27.0 mW, were run once on
 the release 1.0 layout with sign-off's TT SPEF, and failed as they should::
