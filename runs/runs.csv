@@ -21,3 +21,7 @@ route-9,detail_route and ECO (commit e46b609; 7 hold buffers and 14 nets reroute
 signoff-4,signoff (route-9 final database; pending rows left in),66.1,0.0,5.0,0,0 router markers; DRC passed on 50 of 247 windows,7407,56.0
 release-1.0,detail_route and ECO (commit 9181b61; ECO found nothing to repair),127.8 (extracted),0.0,5.9 (extracted),0,0 markers after 5 passes,12698 (design area),55
 release-1.0 sign-off,signoff (release-1.0 final database),127.8,0.0,6.4,0,0 router markers; DRC passed on 50 of 247 windows,6955,54.0
+hold-2 trial R1,global_route (release 1.0 tree; hold repair by HB4xp67 to 10 ps; 675 + 586 hold buffers),78.2,0.0,9.4,0,not routed,12440 (design area),53
+hold-2 trial R2,global_route (gate clones over 8 leaves within 40 um; 628 + 575 hold buffers; 17 clock nets over 85 ps at SS on the estimate),83.3,0.0,8.7,0,not routed,12352 (design area),53
+hold-2 trials R3 to R6,global_route (stopped: clock nets over 85 ps at SS or EST-0104 in repair),not recorded,not recorded,not recorded,0,not routed,not recorded,not recorded
+hold-2 trial R7,global_route (commit a997641: R1 with the clock slew stop; identical to R1),78.2,0.0,9.4,0,not routed,12440 (design area),53

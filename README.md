@@ -23,6 +23,12 @@ applicable: frozen, antenna, rebuilt, levels, faults, record`, with all seven
 own checks passing, and `signoff run --release` on the same build ended
 `SIGNOFF PASS` with the release bars (runs/release-1.0.rst).
 
+Release 1.1, which recovers the power and area of the clock tree and of
+hold repair, is in progress and has no full run yet; its goals and state are
+in the Release 1.1 section below. The flow on main differs from release 1.0
+in hold repair and in the clock slew stop at global route, so its results
+are not yet signed off.
+
 **RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
@@ -85,6 +91,9 @@ round. The release run's ECO found nothing to repair.
 
 Open, and not among the targets:
 
+- Release 1.1 (section below) has not had its full run, and its stalled-power
+  goal is listed in signoff/pending.
+
 - The design review's rows on the clock tree (C1 to C27) are partly
   answered by the release run; the rows give each one's state.
 - The stalled power ratio (16.5%) is close to its 18% limit, because the
@@ -139,6 +148,45 @@ lines are in runs/release-1.0.rst:
 
     make signoff:             SIGNOFF PASS boundary_handler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff run --release:    SIGNOFF PASS boundary_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+## Release 1.1 (in progress)
+
+Release 1.1 keeps every limit and the RTL of release 1.0 and has these
+goals: at most 1,000 hold buffers added at global route and in the ECO
+stage, at most 45,500 standard cells at sign-off (a goal on `placed_cells`
+in signoff/boundary_handler.toml), a stalled-power ratio of at most 14% and
+at most 27.0 mW of full-load standard-cell power at TT (both in
+`make stalled-power`, which failed them on the release 1.0 layout).
+
+Run hold-1 found the causes on the release 1.0 layout. Over half of the
+5,347 hold buffers lengthened scan shift paths, and 2,096 of those sat
+between registers under one leaf buffer that read 10 to 15 ps at FF, under
+the 15 ps margin of the global route stage. Two thirds of the stalled power
+is the tree above the 471 clock gates. The flow's SS hold reading differed
+from sign-off's on a scan input path whose mean-arrival reference pin each
+session picks on its own, not on extraction.
+
+Landed: hold repair with the HB4xp67 delay cell, a global route margin of
+10 ps from the measured spread between that stage's estimate and sign-off's
+extraction, and a stop at global route on any clock net over 85 ps at SS.
+Run hold-2 tried smaller trees above the gates; they met the power goals
+on placement estimates but not the clock slew stop, and are not kept.
+
+Figures on the global route estimate (trial R7 of run hold-2, commit
+a997641, the flow of main), against release 1.0:
+
+| figure | release 1.0 | main, global route estimate | goal |
+|---|---|---|---|
+| hold buffers, tree stage + global route | 1,503 + 3,844 (BUFx2) | 675 + 586 (HB4xp67) | global route and ECO at most 1,000 |
+| standard cells | 48,472 at sign-off | 44,417 before detailed route | at most 45,500 |
+| stalled-power ratio | 16.5% (16.3% on placement estimates) | 16.3% on placement estimates (trial R1) | at most 14%, open |
+| full-load standard-cell power at TT | 28.53 mW | 26.14 mW on placement estimates (trial R1) | at most 27.0 mW, not yet measured on a SPEF |
+| setup, hold at global route | | +78.2 ps, +9.4 ps | |
+| skew SS / FF on the estimate | 73.9 / 46.0 ps | 80.8 / 51.9 ps | |
+
+Open: the full `make signoff` run of release 1.1 and `signoff run --release`
+on it, and the stalled-power goal, which needs a smaller tree above the
+gates whose clone nets pass the clock slew stop (signoff/pending).
 
 ## Hand-off views
 
