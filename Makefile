@@ -80,7 +80,7 @@ place: $(BUILD_DIR)/3_timing_func.rpt $(BUILD_DIR)/3_timing_shift.rpt
 
 # clock tree, routing, ECO and stream
 .PHONY: route gds
-$(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/hold.tcl flow/cts.tcl constraints/func.sdc))
+$(eval $(call stamp,cts,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/hold.tcl flow/routing_layers.tcl flow/cts.tcl constraints/func.sdc))
 $(eval $(call stamp,global_route,flow/common.tcl flow/netlist_walk.tcl flow/clock_sizing.tcl flow/hold.tcl flow/routing_layers.tcl flow/global_route.tcl constraints/func.sdc))
 $(eval $(call stamp,detail_route,flow/common.tcl flow/detail_route.tcl constraints/func.sdc))
 $(eval $(call stamp,eco,flow/common.tcl flow/hold.tcl flow/eco.tcl constraints/func.sdc))

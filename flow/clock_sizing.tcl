@@ -183,22 +183,36 @@ proc place_at_centre {inst items} {
     $inst setPlacementStatus PLACED
 }
 
-# A copy of a clock gate, with its clock, enable and test enable, takes over the loads of
-# items from its own net and stands at their centre.
-proc clone_gate {block gate name items} {
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
+# A copy of a tree cell, a clock gate or a buffer, with all its inputs, takes over the loads
+# of items from its own net and stands at their centre.
+proc clone_driver {block inst name items} {
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$clone findITerm GCLK] connect $output
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
     foreach item $items {
         set iterm [lindex $item 0]
         $iterm disconnect
         $iterm connect $output
     }
     place_at_centre $clone $items
+    return $clone
+}
+
+# The driver of a net is copied for the half of its loads across the longer side of their
+# box, and each of the two stands at the centre of its half.
+proc split_net {block net name} {
+    set inst [[driver_of $net] getInst]
+    set sorted [sorted_across [load_items $net]]
+    set half [expr {[llength $sorted] / 2}]
+    if {$half == 0} { return "" }
+    set clone [clone_driver $block $inst $name [lrange $sorted $half end]]
+    place_at_centre $inst [lrange $sorted 0 [expr {$half - 1}]]
     return $clone
 }

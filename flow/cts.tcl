@@ -25,13 +25,14 @@ set block [ord::get_db_block]
 # each sits at the centre of its group and drives it. The free registers of clk get leaf
 # buffers the same way, and each group of them a buffer in place of a gate.
 # The tree above the clones keeps switching while the stages stall. A clone for every 8
-# registers (run route-9) put 32.4% of full-load power there, and these groups leave two
-# thirds of the stalled power in the tree (run hold-1). Wider groups cut it, but left clone
-# nets over 85 ps at SS on the global route estimate (trials R2 to R6 of run hold-2).
+# registers (run route-9) put 32.4% of full-load power there, and groups of at most 4 leaf
+# buffers within 25 um left two thirds of the stalled power in the tree (run hold-1). Groups
+# of 8 within 30 um halve the clones; their nets are sized on the global route estimate
+# below, since the placement estimate put their wire at a third of it (run hold-2).
 set leaf_size 16
 set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
-set group_size 4
-set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
+set group_size 8
+set group_span [expr {30 * [$block getDbUnitsPerMicron]}]
 
 # A buffer at the centre of each cluster of a net's loads takes over that cluster.
 proc add_buffers {block net master clusters prefix} {
@@ -70,7 +71,7 @@ foreach gate $gates {
     place_at_centre $gate [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {
-        clone_gate $block $gate "[$gate getName]_clone_[incr index]" $group
+        clone_driver $block $gate "[$gate getName]_clone_[incr index]" $group
         incr clones
     }
 }
@@ -178,22 +179,7 @@ proc shorten_tree_nets {block span reach} {
     }
     set split 0
     foreach net $long {
-        set inst [[driver_of $net] getInst]
-        set sorted [sorted_across [load_items $net]]
-        set half [expr {[llength $sorted] / 2}]
-        set name clock_split_[incr split]
-        set clone [odb::dbInst_create $block [$inst getMaster] $name]
-        [$clone findITerm A] connect [[$inst findITerm A] getNet]
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        [$clone findITerm Y] connect $output
-        foreach item [lrange $sorted $half end] {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        place_at_centre $inst [lrange $sorted 0 [expr {$half - 1}]]
-        place_at_centre $clone [lrange $sorted $half end]
+        split_net $block $net clock_split_[incr split]
     }
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     puts [format "cts: %d tree buffers over %.0f um from their loads moved, %d tree nets over %.0f um split" \
@@ -201,15 +187,70 @@ proc shorten_tree_nets {block span reach} {
 }
 shorten_tree_nets $block [expr {20 * $dbu}] [expr {15 * $dbu}]
 
+# root buffers beside their ports
+# The split above can clone the root buffer of clk and move both halves to their loads,
+# which left the port driving two root buffers 40 to 80 um away, at 129 ps at SS on the
+# global route estimate (trial R2 of run hold-2). Each root buffer is moved to the core
+# edge at its port, so that the port drives a short net.
+proc roots_at_ports {block} {
+    set core [$block getCoreArea]
+    foreach port {clk cfg_clk} {
+        set box [[$block findBTerm $port] getBBox]
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+roots_at_ports $block
 detailed_placement
 
 # clock slew
 # The specification holds every clock pin to sharp edges. Each tree buffer and clock gate
-# whose loads see more than 45 ps of slew at SS, with placement estimates, is sized up one
-# step, in up to five rounds, since routed wires come out longer than the estimates. This
-# also sizes each clock gate to its cluster.
-size_for_slew $block placement 45.0 5
+# whose loads see more than 55 ps of slew at SS, with placement estimates, is sized up one
+# step, in up to five rounds. This also sizes each clock gate to its cluster. At 45 ps most
+# of the H-tree ended as BUFx16f, while sign-off read 31.3 ps at TT against its 60 ps
+# (release 1.0, run hold-1).
+size_for_slew $block placement 55.0 5
 detailed_placement
+
+# clock slew on the global route estimate
+# Routed, a clone's net came out about three times longer than on the placement estimate
+# (19.5 fF against 7 fF, 157 ps at SS, trial R2 of run hold-2), and sizing or cloning in the
+# global route stage stopped its repair with EST-0104 (trial R5). So the tree is routed
+# globally here, alone, before any repair: each tree cell whose loads read over 70 ps at SS
+# on that estimate is sized up one step in each of up to five rounds, and a tree cell that
+# still drives over 80 ps, at its largest size, is copied for the half of its loads across
+# the longer side of their box; a copied root buffer goes back beside its port, since the
+# port net read 129 ps when both halves stood at their loads (trial R10 of run hold-3).
+# After a copy the block is routed again, up to four times, and the global route stage
+# still stops on any clock net over 85 ps.
+source [file dirname [info script]]/routing_layers.tcl
+pin_access
+for {set pass 1} {$pass <= 4} {incr pass} {
+    global_route -congestion_report_file $build/4_1_congestion_$pass.rpt
+    estimate_parasitics -global_routing
+    size_for_slew $block global_routing 70.0 5
+    set split 0
+    set worst 0.0
+    foreach net [clock_net_list $block] {
+        set slew [load_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= 80.0 || [driver_of $net] eq ""} continue
+        set inst [[driver_of $net] getInst]
+        if {[split_net $block $net "[$inst getName]_split$pass"] ne ""} { incr split }
+    }
+    puts [format "cts: global route pass %d, worst clock slew %.1f ps at SS, %d tree cells copied" \
+        $pass $worst $split]
+    roots_at_ports $block
+    detailed_placement
+    if {$split == 0} break
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement

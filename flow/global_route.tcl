@@ -44,10 +44,12 @@ estimate_parasitics -global_routing
 latency_histogram "repaired"
 
 # clock slew
-# The repairs leave clock nets alone, and the tree stage sizes them on placement estimates
-# only, so a clock net over the SDC's 85 ps at SS on this estimate stops the stage before
-# the detailed route. Trials with wider gate groups stopped here on clone nets of up to
-# 157 ps, whose wire the placement estimate put at a third of this one (run hold-2).
+# The repairs leave clock nets alone, and the tree stage sizes and splits them on a global
+# route of its own, before its repairs and legalization, so a clock net over the SDC's 85 ps
+# at SS on this estimate stops the stage before the detailed route. Trials with wider gate
+# groups sized on placement estimates alone stopped here on clone nets of up to 157 ps
+# (run hold-2); trial R8 of run hold-3, sized on the tree stage's route but with clock gates
+# alone split, on a buffer net at 97.5 ps that read 80.8 ps in the tree stage.
 set slow {}
 foreach net [clock_net_list $block] {
     set slew [load_slew $net]
