@@ -202,14 +202,15 @@ common tree:
   most 16 registers in a box of at most 25 um in width plus height. Each
   cluster gets a leaf buffer (BUFx4, sized later) at its centre.
 - Gates over groups of leaves. The leaf buffers of a gate are grouped the
-  same way, at most 4 within 25 um, and the gate is cloned once for each
+  same way, at most 8 within 30 um, and the gate is cloned once for each
   group: every clone shares the gate's clock, enable and test enable, sits
   at the centre of its group and drives its leaf buffers. The 247 free
   registers of ``clk`` get leaf buffers the same way, and each group of
-  them a BUFx4 in place of a gate. This gives 471 clock gates over 1,084
-  leaf buffers, and 23 free group buffers over 38 leaf buffers (run
-  route-9). A clone is the RTL's gate placed once more; the equivalence
-  check compares clock gates as enables.
+  them a BUFx4 in place of a gate. This gives 364 clock gates (84 and 280
+  clones) over 1,084 leaf buffers, and 20 free group buffers over 38 leaf
+  buffers (trial R9 of run hold-3; release 1.0 had groups of 4 within
+  25 um and 471 gates). A clone is the RTL's gate placed once more; the
+  equivalence check compares clock gates as enables.
 - One tree over the gates. The tree builder gets only the two port nets
   and leaves the nets below the gates as they are. Its sinks are not
   clustered, and a fanout limit of 8, set for the tree builder alone, lets
@@ -224,9 +225,23 @@ common tree:
   of the tree with three loads or more in a box wider plus higher than
   20 um is split in two across the longer side, and its driver is cloned for
   the second half, so that both halves keep the same depth.
-- Slew. Every tree buffer and clock gate whose loads see more than 45 ps of
-  slew at SS on placement estimates is sized up one step, in up to five
-  rounds. This sizes each clock gate to its cluster.
+- Root buffers at the ports. The root buffers of ``clk`` and ``cfg_clk``
+  stand at the core edge beside their ports, so that each port drives a
+  short net, after the split above and after every copy below.
+- Slew on placement estimates. Every tree buffer and clock gate whose loads
+  see more than 55 ps of slew at SS on placement estimates is sized up one
+  step, in up to five rounds. This sizes each clock gate to its cluster.
+- Slew on a global route. The placement estimate put a clone's wire at a
+  third of the global route's (about 7 fF against 19.5 fF, trial R2 of run
+  hold-2). So the tree stage routes the block globally, alone, before any
+  repair. On that estimate each tree cell whose loads read over 70 ps at SS
+  is sized up one step in each of up to five rounds, and a cell that still
+  drives over 80 ps is copied, with all its inputs, for the half of its
+  loads across the longer side of their box. After a copy the block is
+  legalized and routed again, up to four times in all; trial R9 of run
+  hold-3 settled on its third route with every clock net at or under
+  75.8 ps. The global route stage stops on any clock net over 85 ps at SS
+  after its repairs.
 - SRAMs. The SRAM clock pins are taken off the tree before it is built.
   Each SRAM then gets a BUFx12f of its own, whose input taps one of the 12
   nets of the tree whose nearest load is closest to the SRAM, chosen by
@@ -276,8 +291,10 @@ run hold-2), but left clone and port nets at up to 157 ps at SS on the
 global route estimate. Narrower groups (30 um) and buffers 25 um apart
 still left one clone at ICGx5 over 85 ps, and sizing and a further clone
 inside the global route stage stopped its repair with EST-0104 (trials R3
-to R6). The global route stage now stops on any clock net over 85 ps at SS
-on its estimate.
+to R6). Sizing and copying on a global route of the tree stage itself, as
+above, passed the global route stage's 85 ps stop and read 12.4% stalled
+and 25.01 mW at full load on placement estimates, with the clones over 8
+leaf buffers within 30 um (trial R9 of run hold-3).
 
 K7 routed and signed off its slack, clocks and electrical checks (skew
 56.8 ps at SS and 45.1 ps at FF), but the tree above its 1,760 clock gates

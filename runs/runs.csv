@@ -25,3 +25,5 @@ hold-2 trial R1,global_route (release 1.0 tree; hold repair by HB4xp67 to 10 ps;
 hold-2 trial R2,global_route (gate clones over 8 leaves within 40 um; 628 + 575 hold buffers; 17 clock nets over 85 ps at SS on the estimate),83.3,0.0,8.7,0,not routed,12352 (design area),53
 hold-2 trials R3 to R6,global_route (stopped: clock nets over 85 ps at SS or EST-0104 in repair),not recorded,not recorded,not recorded,0,not routed,not recorded,not recorded
 hold-2 trial R7,global_route (commit a997641: R1 with the clock slew stop; identical to R1),78.2,0.0,9.4,0,not routed,12440 (design area),53
+hold-3 trial R8,global_route (clones over 8 leaves within 30 um sized on the tree stage's global route; 688 + 328 hold buffers; stopped: two clock nets over 85 ps at SS),not recorded,not recorded,not recorded,0,not routed,not recorded,not recorded
+hold-3 trial R9,global_route (R8 with buffers copied too; 668 + 406 hold buffers; 44168 cells),76.5,0.0,-2.1,0,not routed,12376 (design area),53
