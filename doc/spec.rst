@@ -456,7 +456,13 @@ a quarter of the cycle, at every corner. Clock nets are held to 85 ps, which
 is the SS equivalent of the 60 ps clock pin limit at TT, since the buffers'
 output transitions at SS are 1.45 times those at TT for the same load. Both
 limits stand in the SDC of each mode, so that every repair step and the
-electrical check read them.
+electrical check read them. The repair steps leave clock nets alone, so
+the clock tree stage holds them itself, on a global route of its own: it
+sizes each tree cell to 70 ps at SS and copies a cell still over 80 ps, and
+the global route stage stops on any clock net over 85 ps after its repairs.
+The 15 ps below the limit covers the change between the tree stage's route
+and the global route stage's (up to 17 ps on one buffer net in trial R8 of
+run hold-3).
 
 ================================  ==========  ==========================
 Limit                             Value       Reason
