@@ -366,7 +366,10 @@ open, since that tree missed once routed.
      - moderate
      - Open in part. The balance is gone. In release 1.0 the two repairs
        added 1,503 and 3,844 BUFx2. With delay cells and a margin from
-       measured correlation they add 675 and 586 (trial R1 of run hold-2).
+       measured correlation they add 675 and 586 (trial R1 of run hold-2),
+       and 668 and 406 with the tree of release 1.1, whose ECO stage added
+       6 more (release 1.1 run). The tree stage's repair still runs on
+       placement estimates before the global route stage repairs again.
      - global route log
    * - C10
      - The global route stage reads the SDC before any parasitics are
@@ -443,7 +446,8 @@ open, since that tree missed once routed.
      - serious
      - Measured. Clones at every 8 registers read 32.4% (run route-9); the
        tree with 471 gates over leaf buffers reads 16.5% in the
-       release run.
+       release 1.0 run, and the tree with 364 gates over groups of up to 8
+       leaf buffers 13.2% in the release 1.1 run.
      - stalled-power check
    * - C17
      - The tree as the stages now build it has no recorded figure. The plan
@@ -482,10 +486,13 @@ open, since that tree missed once routed.
        estimate, and in run route-8 that estimate read 555 ps on the worst
        tree net, which routed at 460 ps.
      - moderate
-     - Fixed. The global route stage stops when a clock net reads over
-       85 ps at SS on its estimate after the repairs. It stopped trials R3
-       to R6 of run hold-2. Sizing clock cells in that stage stopped the
-       repair after it with EST-0104 (trial R5).
+     - Fixed. The tree stage routes the block globally itself and sizes
+       clock cells to 70 ps at SS on that estimate, copying a cell still
+       over 80 ps (run hold-3), and the global route stage stops when a
+       clock net reads over 85 ps at SS on its estimate after the repairs.
+       That stop held trials R3 to R6 of run hold-2 and R8 and R10 of run
+       hold-3. Sizing clock cells inside the global route stage stopped the
+       repair after it with EST-0104 (trial R5 of run hold-2).
      - global route log
    * - C20
      - The clones alone take about half of the four points of utilization
@@ -538,8 +545,11 @@ open, since that tree missed once routed.
        which gives its bottom net a ninth load after the fanout limit of 8
        has been lifted.
      - minor
-     - Open. Pull bottom-up, check the distances again after legalization,
-       and log the arrival shift of each split or pulled branch.
+     - Open in part. After legalization the tree stage reads every clock
+       net's slew on a global route of its own and sizes or copies the
+       cells that miss 70 and 80 ps at SS (run hold-3), so a buffer left far
+       from its loads shows as slew. Pulling bottom-up, distances after
+       legalization and the arrival shift of each split are still open.
      - tree stage log
    * - C24
      - The SRAM tap trial judges the SRAM at SS alone, while the 30 ps limit
@@ -584,7 +594,9 @@ Rows C16 to C27 were worked from the first form of the rebuilt tree (a
 clock gate clone for every 8 registers), before any run of it. The tree of
 the release (run route-9, trial K10) puts a leaf buffer under each clone,
 so C18 and C24 now concern leaf buffers of 1 to 16 registers and clones of
-1 to 4 leaf buffers. Its figures are in the release run record.
+1 to 4 leaf buffers. Its figures are in the release run record. Release
+1.1 groups up to 8 leaf buffers within 30 um under each clone (run
+hold-3).
 
 Reset test cases
 ----------------

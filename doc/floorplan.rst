@@ -318,10 +318,15 @@ sign-off run signoff-2), it missed the skew at both corners (108.2 ps at SS,
 93.8 ps at FF), the SRAM offset at SS (33.0 ps) and the clock slew at TT on 6
 register pins (78.3 ps against 60 ps). Its latest registers hung on the
 delay chains, which overshot once routed, and its earliest on gated leaves.
-The tree of trial K10, routed in the release run, met every limit below:
-skew 68.0 ps at SS and 43.3 ps at FF, insertion 301.6 and 182.1 ps, SRAMs
-within 24.1 and 10.8 ps of the register mean, and 31.3 ps of clock slew at
-TT.
+The tree of trial K10, routed in the release 1.0 run, met every limit
+below: skew 68.0 ps at SS and 43.3 ps at FF, insertion 301.6 and 182.1 ps,
+SRAMs within 24.1 and 10.8 ps of the register mean, and 31.3 ps of clock
+slew at TT. The smaller tree of release 1.1 (trial R9 of run hold-3) met
+them too, with less margin on skew and slew: skew 80.1 ps at SS and 50.6 ps
+at FF, insertion 293.9 and 182.0 ps, SRAMs within 20.0 and 13.7 ps, port
+registers within 38.2 ps of the mean at SS, and 40.8 ps of clock slew at
+TT. Its stalled ratio is 13.2% (3.52 of 26.73 mW) on the release 1.1 run's
+SPEF.
 
 The built tree is held to the limits below at each corner, with the latency
 of a register taken midway between its early and late arrival. A skew of

@@ -9,7 +9,7 @@ groups from its east edge, and is configured through the register port on
 its north edge. The function and the port rules are given in the *Boundary
 handler specification* and the *Boundary handler interface*.
 
-Figures are taken from the release run of release 1.0 (commit 9181b61),
+Figures are taken from the release run of release 1.1 (commit a5e22d5),
 which is the routed layout and its sign-off run, unless another run is
 named. The block is signed off: ``SIGNOFF PASS boundary_handler``.
 
@@ -18,7 +18,7 @@ Outline and pins
 
 The macro is a rectangle of 189.54 by 126.36 um, with its
 origin at the lower left corner. The core is inset by 1.08 um on every side
-(187.38 by 124.20 um) and is 54.0% utilized. The four SRAMs
+(187.38 by 124.20 um) and is 52.6% utilized. The four SRAMs
 stand on the south edge.
 
 Every signal pin lies on the die edge, 0.2 um deep, and is reached from
@@ -85,15 +85,15 @@ Clocks
 
 ``clk`` is the 1.0 GHz core clock. It clocks 9,276 registers and the four
 SRAMs through the block's own tree, which the top must treat as a sink with
-insertion delay. The tree reaches 471 clock gates (the RTL's 84, each cloned
+insertion delay. The tree reaches 364 clock gates (the RTL's 84, each cloned
 by the flow near its registers) and 1,122 leaf buffers. The register
 latencies, taken midway between early and late arrival, are:
 
 ======  =========  =========  =========
 Corner  Earliest   Mean       Latest
 ======  =========  =========  =========
-SS      233.6 ps   270.0 ps   301.6 ps
-FF      138.8 ps   160.7 ps   182.1 ps
+SS      213.8 ps   254.8 ps   293.9 ps
+FF      131.4 ps   155.4 ps   182.0 ps
 ======  =========  =========  =========
 
 The top's tree should balance the block's ``clk`` pin earlier than its own
@@ -106,14 +106,14 @@ every port budget. The own clock tree check (``make clock-tree``) prints
 the mean at each corner, and the timing models give the earliest and latest
 insertion as their clock tree path.
 
-Inside the block the skew over all registers is 68.0 ps at SS and 43.3 ps at
+Inside the block the skew over all registers is 80.1 ps at SS and 50.6 ps at
 FF, within the specification's 100 and 70 ps, and no port register lies
-more than 28.0 ps from the register mean at SS. The SRAM clocks lie within
-24.1 ps of the register mean at SS and 10.8 ps at FF.
+more than 38.2 ps from the register mean at SS. The SRAM clocks lie within
+20.0 ps of the register mean at SS and 13.7 ps at FF.
 
 ``cfg_clk`` is the 200 MHz register port clock and is asynchronous to
-``clk``. It clocks 77 registers, with an insertion delay of 83.7 to 90.1 ps
-at SS and 49.8 to 56.2 ps at FF. The top needs no phase or skew relation between the two clocks,
+``clk``. It clocks 77 registers, with an insertion delay of 77.9 to 86.4 ps
+at SS and 46.5 to 54.7 ps at FF. The top needs no phase or skew relation between the two clocks,
 because every crossing passes a synchronizer inside the block. The block's
 constraints bound each crossing to 1.0 ns and take no hold check on it, and
 the top must carry the same two exceptions for any path that it times through
@@ -164,14 +164,14 @@ from the north and south edges. Inside the block the grid steps down from
 M9 through an M8 mesh, M7 straps between the reserved bands, and M6 and M5
 straps to the M1 and M2 rails.
 
-With ideal supplies at every M9 pin shape, the block's static drop is 5.72 mV
-on ``VDD`` and 8.8 mV on ``VSS``, which are 0.82% and 1.26% of 0.70 V, with
+With ideal supplies at every M9 pin shape, the block's static drop is 7.39 mV
+on ``VDD`` and 8.68 mV on ``VSS``, which are 1.06% and 1.24% of 0.70 V, with
 the workload's activity and 6 mW for each SRAM. The drop of the top's grid
 down to these pins adds to it. If the specification's 3% per rail is to hold
 from the chip's supply to the cells, the top's share at the block's pins is
-at most 15.3 mV (2.18%) on ``VDD`` and 12.2 mV (1.74%) on ``VSS``. The block
-draws 63.7 mW at full load with its SRAMs at TT (about 91 mA). Stalled, its
-standard cells draw 4.72 mW against 28.53 mW at full load (16.5%, limit
+at most 13.6 mV (1.94%) on ``VDD`` and 12.3 mV (1.76%) on ``VSS``. The block
+draws 61.9 mW at full load with its SRAMs at TT (about 88 mA). Stalled, its
+standard cells draw 3.52 mW against 26.73 mW at full load (13.2%, limit
 18%), since the tree above the clock gates keeps switching.
 
 Routing over the block
@@ -283,8 +283,8 @@ build/boundary_handler/views --mean SS=T --mean FF=T``, with ``T`` taken from
 ``make clock-tree``. The script reads both models, takes the worst pin of
 each group over rise and fall, and evaluates the output tables at the 10 fF
 load of the func constraints. The table gives each figure in ps with its
-limit in parentheses, for the views of the release run (commit 9181b61),
-where ``T`` is 270.0 ps at SS and 160.7 ps at FF. Every figure is an
+limit in parentheses, for the views of the release run (commit a5e22d5),
+where ``T`` is 254.8 ps at SS and 155.4 ps at FF. Every figure is an
 estimate, because the models rest on the typical-only SRAM view and the
 single-corner extraction rules, and hold no OCV derate. Without the 5% OCV
 that sign-off applies, the room read from the models is larger than the
@@ -304,56 +304,56 @@ sign-off port budgets show.
      - setup
      - input 400 ps
      - 570 - T
-     - -23.5 (300.0)
-     - -51.8 (409.3)
+     - 4.3 (315.2)
+     - -36.1 (414.6)
    * - ``pix_data``, ``pix_sol``, ``pix_valid``
      - hold
      - input 0 ps
      - T - 10
-     - 121.2 (260.0)
-     - 96.3 (150.7)
+     - 157.8 (244.8)
+     - 109.6 (145.4)
    * - ``ref_data``, ``ref_valid``
      - setup
      - input 500 ps
      - 470 - T
-     - -26.9 (200.0)
-     - -53.2 (309.3)
+     - -58.0 (215.2)
+     - -62.1 (314.6)
    * - ``ref_data``, ``ref_valid``
      - hold
      - input 0 ps
      - T - 10
-     - 119.7 (260.0)
-     - 99.3 (150.7)
+     - 151.0 (244.8)
+     - 105.6 (145.4)
    * - ``out_ready``
      - setup
      - input 550 ps
      - 420 - T
-     - -91.9 (150.0)
-     - -70.3 (259.3)
+     - -133.5 (165.2)
+     - -90.6 (264.6)
    * - ``out_ready``
      - hold
      - input 0 ps
      - T - 10
-     - 135.1 (260.0)
-     - 94.9 (150.7)
+     - 182.1 (244.8)
+     - 115.3 (145.4)
    * - ``out_data``, ``out_valid``
      - clock to output at 10 fF
      - output 450 ps
      - 520 + T
-     - 543.4 (790.0)
-     - 299.1 (680.7)
+     - 535.0 (774.8)
+     - 297.1 (675.4)
    * - ``pix_ready``, ``ref_ready``
      - clock to output at 10 fF
      - output 450 ps
      - 520 + T
-     - 550.7 (790.0)
-     - 307.6 (680.7)
+     - 550.7 (774.8)
+     - 307.9 (675.4)
    * - ``clk``
      - clock tree path, earliest to latest
      -
      -
-     - 208.3 to 297.4
-     - 128.4 to 184.1
+     - 201.2 to 302.0
+     - 124.8 to 191.8
 
 Estimates and omissions
 -----------------------

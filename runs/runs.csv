@@ -27,3 +27,4 @@ hold-2 trials R3 to R6,global_route (stopped: clock nets over 85 ps at SS or EST
 hold-2 trial R7,global_route (commit a997641: R1 with the clock slew stop; identical to R1),78.2,0.0,9.4,0,not routed,12440 (design area),53
 hold-3 trial R8,global_route (clones over 8 leaves within 30 um sized on the tree stage's global route; 688 + 328 hold buffers; stopped: two clock nets over 85 ps at SS),not recorded,not recorded,not recorded,0,not routed,not recorded,not recorded
 hold-3 trial R9,global_route (R8 with buffers copied too; 668 + 406 hold buffers; 44168 cells),76.5,0.0,-2.1,0,not routed,12376 (design area),53
+release-1.1 sign-off,signoff (release-1.1 final database; 406 + 6 hold buffers at global route and ECO),74.9,0.0,5.3,0,0 router markers; DRC passed on 50 of 247 windows,6633,52.6

@@ -5,16 +5,16 @@ boundary_handler,bench_line_cycles,256
 boundary_handler,bench_stall_end_ns,5584.7
 boundary_handler,bench_stall_groups,3
 boundary_handler,bench_stall_start_ns,4584.5
-boundary_handler,cell_area_um2,6955.21
+boundary_handler,cell_area_um2,6633.46
 boundary_handler,core_area_um2,23272.6
 boundary_handler,die_area_um2,23950.3
 boundary_handler,excepted_endpoints,296
 boundary_handler,exceptions,14
-boundary_handler,hold_slack_ns,0.006389
+boundary_handler,hold_slack_ns,0.005257
 boundary_handler,max_delays_ns,1
 boundary_handler,period_ns,1
-boundary_handler,power_mw,63.6816
-boundary_handler,setup_slack_ns,0.127788
+boundary_handler,power_mw,61.9039
+boundary_handler,setup_slack_ns,0.074873
 boundary_handler,synth_cells,41473
-boundary_handler,timed_endpoints,40252
-boundary_handler,wire_length_um,319344
+boundary_handler,timed_endpoints,40050
+boundary_handler,wire_length_um,331971

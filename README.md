@@ -8,34 +8,31 @@ defect detector. It is one flat ASAP7 macro, `boundary_handler`, with about
 41,500 cells at synthesis and four 256 x 128 SRAMs (two boundary maps and two
 reference buffers).
 
-![routed layout: the four SRAMs on the south edge, cell density and the M7 bands reserved for the top, release run](runs/layout.png)
+![routed layout: the four SRAMs on the south edge, cell density and the M7 bands reserved for the top, release 1.1 run](runs/layout.png)
 
-The picture is of the final database of the release run (flow/layout_image.py,
+The picture is of the final database of the release 1.1 run (flow/layout_image.py,
 `make layout-image`). The documents in doc/ are the *Boundary handler
 specification* with its floorplan and clocking, the *Boundary handler
 interface* with the ports and registers, the *Boundary handler integration
 notes* for the top level, and the *Design review* table with the tests
 that cover each finding. The run records are in runs/.
 
-**Status: signed off.** Release 1.0 is commit 9181b61. `make signoff` from a
+**Status: signed off.** Release 1.1 is commit a5e22d5. `make signoff` from a
 clean checkout of it ended `SIGNOFF PASS boundary_handler: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with all seven
 own checks passing, and `signoff run --release` on the same build ended
-`SIGNOFF PASS` with the release bars (runs/release-1.0.rst).
-
-Release 1.1, which recovers the power and area of the clock tree and of
-hold repair, is in progress and has no full run yet; its goals and state are
-in the Release 1.1 section below. The flow on main differs from release 1.0
-in hold repair and in the clock slew stop at global route, so its results
-are not yet signed off.
+`SIGNOFF PASS boundary_handler: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (runs/release-1.1.rst). It recovers power and area
+from the clock tree and hold repair of release 1.0 (commit 9181b61, tag
+v1.0, runs/release-1.0.rst), which stays buildable from its commit.
 
 **RTL freeze** is declared at commit 34d3b98. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the release run (commit 9181b61, the frozen RTL of commit
-34d3b98): `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` and its
+Figures come from the release 1.1 run (commit a5e22d5, the frozen RTL of
+commit 34d3b98): `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` and its
 sign-off run. Timing is sign-off's, at SS (0.63 V, 100 C), TT and FF with
 extracted parasitics, 5% OCV and 30 ps setup and 10 ps hold uncertainty. It
 rests on the typical-only SRAM Liberty view with a 10% derate, so every slack
@@ -43,28 +40,28 @@ involving an SRAM is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS and FF | setup WNS +127.8 ps at SS, TNS 0 | release 1.0 |
-| hold | SS and FF, 5 ps margin in the flow | +6.4 ps at FF, +31.4 ps at SS | release 1.0 |
-| slew, capacitance | 250 ps data and 85 ps clock (SDC), Liberty limits | 0 pins over; worst 243.8 ps at SS | release 1.0 |
-| clock tree, sign-off | port register skew 50 ps, clock slew 60 ps at TT | port skew 28.0 ps at SS; clock slew 31.3 ps at TT, none of 9,353 pins over | release 1.0 |
-| clock tree, specification | skew 100 / 70 ps, insertion 400 / 260 ps, SRAM within 30 ps, at SS / FF | skew 68.0 / 43.3 ps, insertion 301.6 / 182.1 ps, SRAM 24.1 / 10.8 ps (`make clock-tree`) | release 1.0 |
-| throughput | 256 cycles a line | 256 | release 1.0 bench |
-| stall response | at most 3 groups | 3 | release 1.0 bench |
-| cells | about 48,000 (an estimate; the locked limit is a ceiling of twice it) | 41,473 synthesized at LANES = 16, the most lanes that the SRAM word allows, so about 41,500 is the design's own size; 38,611 at sign-off without buffers and ties, 48,472 standard cells in all | release 1.0 |
-| outline | 3:2, 48% start; die at most 24,000 um2 | 187.38 x 124.20 um core, die 23,950 um2, 54.0% final | release 1.0 |
-| layers | M1 to M7 signal, M8 and M9 power | routing check passes, 0 router markers | release 1.0 |
-| SLVT share | at most 32% | 7.7% (`make vt-share`) | release 1.0 |
-| static IR drop | 3% per rail | 0.82% VDD, 1.26% VSS | release 1.0 |
-| stalled power | at most 18% of full load | 16.5% (4.72 of 28.53 mW at TT, `make stalled-power`) | release 1.0 |
-| power, full load | | 63.7 mW with SRAMs at TT | release 1.0 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass (drc on 50 of 247 windows) | release 1.0 |
-| testbench | passes on RTL and netlists | bench and gatesim pass, mutants 28 of 30 and 16 of 20, coverage 99.2% of lines and 98.6% of branches | release 1.0 |
-| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | release 1.0 |
-| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | release 1.0 |
-| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | release 1.0 |
+| core clock | 1.0 GHz at SS and FF | setup WNS +74.9 ps at SS, TNS 0 | release 1.1 |
+| hold | SS and FF, 5 ps margin in the flow | +5.3 ps at FF, +21.5 ps at SS | release 1.1 |
+| slew, capacitance | 250 ps data and 85 ps clock (SDC), Liberty limits | 0 pins over; worst 242.4 ps at SS | release 1.1 |
+| clock tree, sign-off | port register skew 50 ps, clock slew 60 ps at TT | port skew 38.2 ps at SS; clock slew 40.8 ps at TT, none of 9,353 pins over | release 1.1 |
+| clock tree, specification | skew 100 / 70 ps, insertion 400 / 260 ps, SRAM within 30 ps, at SS / FF | skew 80.1 / 50.6 ps, insertion 293.9 / 182.0 ps, SRAM 20.0 / 13.7 ps (`make clock-tree`) | release 1.1 |
+| throughput | 256 cycles a line | 256 | release 1.1 bench |
+| stall response | at most 3 groups | 3 | release 1.1 bench |
+| cells | about 48,000 (an estimate; the locked limit is a ceiling of twice it) | 41,473 synthesized at LANES = 16, the most lanes that the SRAM word allows, so about 41,500 is the design's own size; 38,611 at sign-off without buffers and ties, 44,174 standard cells in all | release 1.1 |
+| outline | 3:2, 48% start; die at most 24,000 um2 | 187.38 x 124.20 um core, die 23,950 um2, 52.6% final | release 1.1 |
+| layers | M1 to M7 signal, M8 and M9 power | routing check passes, 0 router markers | release 1.1 |
+| SLVT share | at most 32% | 8.5% (`make vt-share`) | release 1.1 |
+| static IR drop | 3% per rail | 1.06% VDD, 1.24% VSS | release 1.1 |
+| stalled power | at most 18% of full load | 13.2% (3.52 of 26.73 mW at TT, `make stalled-power`) | release 1.1 |
+| power, full load | | 61.9 mW with SRAMs at TT | release 1.1 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass (drc on 50 of 247 windows) | release 1.1 |
+| testbench | passes on RTL and netlists | bench and gatesim pass, mutants 28 of 30 and 16 of 20, coverage 99.2% of lines and 98.6% of branches | release 1.1 |
+| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | release 1.1 |
+| scan chains | full scan, 9 chains | 9 chains flushed (`make scan-shift`) | release 1.1 |
+| control outputs after reset | never unknown | none unknown in 500 cycles (`make four-state`) | release 1.1 |
 
 runs/signoff.csv holds the figures that `signoff run --record` wrote in the
-release run.
+release 1.1 run.
 
 `LANES` is 16, the most that the SRAM word allows. Synthesis at 16 lanes
 gives 41,473 cells, below the requirements' estimate of 48,000; the design
@@ -79,27 +76,34 @@ synthesis through scan, floorplan, grid, placement, clock tree, global and
 detailed route, ECO stage and GDS, the hand-off views with their own check,
 the integration notes, and every target above. `signoff/pending` is empty.
 
-The clock tree was rebuilt for this release (run route-9). Every register
-now sits two stages below one H-tree: a leaf buffer for at most 16
-registers, and over each group of up to 4 leaf buffers a clone of the RTL's
-clock gate (471 gates for the RTL's 84). The tree is judged on the global
-route estimate, and long tree nets are split or their buffers pulled to
-their loads. The ECO stage's resize and reroute path ran to the end on the
-router for the first time in run route-9 (7 hold buffers, 14 nets routed
-again, no markers), and its threshold voltage swaps now take one report a
-round. The release run's ECO found nothing to repair.
+The clock tree was rebuilt for release 1.0 (run route-9) and made smaller
+for release 1.1 (run hold-3). Every register sits two stages below one
+H-tree: a leaf buffer for at most 16 registers, and over each group of up to
+8 leaf buffers within 30 um a clone of the RTL's clock gate (364 gates for
+the RTL's 84). The tree stage routes the block globally itself and sizes or
+copies the tree cells whose nets read over 70 or 80 ps at SS there, and the
+global route stage stops on any clock net over 85 ps. Hold repair uses the
+HB4xp67 delay cell, to 10 ps at global route, a margin set from the measured
+spread between that stage's estimate and sign-off's extraction (run
+hold-1). The ECO stage's DRT-1231 retry ran on the router in the release 1.1
+run and ended with no markers.
 
 Open, and not among the targets:
 
-- Release 1.1 (section below) has not had its full run, and its stalled-power
-  goal is listed in signoff/pending.
-
 - The design review's rows on the clock tree (C1 to C27) are partly
-  answered by the release run; the rows give each one's state.
-- The stalled power ratio (16.5%) is close to its 18% limit, because the
-  tree above the 471 clock gates keeps switching in a stall.
-- The SRAM clock offset (24.1 ps at SS against 30 ps) has the least margin
-  of the clock tree limits; the SRAM tap is chosen on placement estimates.
+  answered; the rows give each one's state. C3 to C5, C8, C10, C12 to C15,
+  C18 and C21 to C25 are open, C9 and C23 in part.
+- Margins that release 1.1 gave up for power, each still inside its limit:
+  hold at FF ends at +5.3 ps, at the flow's 5 ps margin; the port register
+  skew is 38.2 ps against 50 ps; full-load standard-cell power is 26.73 mW
+  against the 27.0 mW goal.
+- The tree stage's global route passes print about 1,000 EST-0026 warnings
+  (routes missing to pins of data nets) when they estimate again after
+  sizing. The clock slews that they read passed the global route stage's
+  own check in the release run, but the warnings were not traced.
+- The release 1.1 run took 111 minutes, against 62 for release 1.0: the
+  tree stage's three global routes and a whole-die detailed route in the ECO
+  stage's retry.
 - Capture and ATPG patterns have not been made.
 
 Six mutants survive the bench, although the bars are met. No legal stimulus
@@ -149,44 +153,52 @@ lines are in runs/release-1.0.rst:
     make signoff:             SIGNOFF PASS boundary_handler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff run --release:    SIGNOFF PASS boundary_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 keeps every limit and the RTL of release 1.0 and has these
-goals: at most 1,000 hold buffers added at global route and in the ECO
-stage, at most 45,500 standard cells at sign-off (a goal on `placed_cells`
-in signoff/boundary_handler.toml), a stalled-power ratio of at most 14% and
-at most 27.0 mW of full-load standard-cell power at TT (both in
-`make stalled-power`, which failed them on the release 1.0 layout).
+Release 1.1 is commit a5e22d5. It keeps every limit, the outline and the RTL
+of release 1.0, and holds four goals of its own: at most 1,000 hold buffers
+added at global route and in the ECO stage, at most 45,500 standard cells at
+sign-off (a goal on `placed_cells` in signoff/boundary_handler.toml), a
+stalled-power ratio of at most 14% and at most 27.0 mW of full-load
+standard-cell power at TT (both in `make stalled-power`, which failed them
+on the release 1.0 layout, runs/hold-2.rst). The release run was `make
+signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of that
+commit (111 minutes), followed by `signoff run signoff/boundary_handler.toml
+--release` on the same build. Its verdict lines are in runs/release-1.1.rst:
 
-Run hold-1 found the causes on the release 1.0 layout. Over half of the
-5,347 hold buffers lengthened scan shift paths, and 2,096 of those sat
-between registers under one leaf buffer that read 10 to 15 ps at FF, under
-the 15 ps margin of the global route stage. Two thirds of the stalled power
-is the tree above the 471 clock gates. The flow's SS hold reading differed
-from sign-off's on a scan input path whose mean-arrival reference pin each
-session picks on its own, not on extraction.
+    make signoff:             SIGNOFF PASS boundary_handler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff run --release:    SIGNOFF PASS boundary_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Landed: hold repair with the HB4xp67 delay cell, a global route margin of
-10 ps from the measured spread between that stage's estimate and sign-off's
-extraction, and a stop at global route on any clock net over 85 ps at SS.
-Run hold-2 tried smaller trees above the gates; they met the power goals
-on placement estimates but not the clock slew stop, and are not kept.
+Run hold-1 found the causes on the release 1.0 layout: over half of the
+5,347 hold buffers lengthened scan shift paths that met hold but not the
+15 ps margin of the global route stage, and two thirds of the stalled power
+was the tree above the 471 clock gates. Run hold-2 brought in the HB4xp67
+delay cells and the 10 ps margin, and found that wider gate groups cut the
+stalled power but left clone nets over the clock slew limit on the global
+route estimate. Run hold-3 sizes and copies the tree on a global route of
+the tree stage itself, which let the groups of 8 leaf buffers through.
 
-Figures on the global route estimate (trial R7 of run hold-2, commit
-a997641, the flow of main), against release 1.0:
-
-| figure | release 1.0 | main, global route estimate | goal |
+| figure | release 1.0 | release 1.1 | goal |
 |---|---|---|---|
-| hold buffers, tree stage + global route | 1,503 + 3,844 (BUFx2) | 675 + 586 (HB4xp67) | global route and ECO at most 1,000 |
-| standard cells | 48,472 at sign-off | 44,417 before detailed route | at most 45,500 |
-| stalled-power ratio | 16.5% (16.3% on placement estimates) | 16.3% on placement estimates (trial R1) | at most 14%, open |
-| full-load standard-cell power at TT | 28.53 mW | 26.14 mW on placement estimates (trial R1) | at most 27.0 mW, not yet measured on a SPEF |
-| setup, hold at global route | | +78.2 ps, +9.4 ps | |
-| skew SS / FF on the estimate | 73.9 / 46.0 ps | 80.8 / 51.9 ps | |
+| hold buffers, global route + ECO | 3,844 + 0 (BUFx2) | 406 + 6 (HB4xp67) | at most 1,000, met |
+| hold buffers, tree stage | 1,503 | 668 | |
+| standard cells at sign-off | 48,472 | 44,174 | at most 45,500, met |
+| stalled-power ratio | 16.5% | 13.2% | at most 14%, met |
+| full-load standard-cell power, TT | 28.53 mW | 26.73 mW | at most 27.0 mW, met |
+| setup, SS | +127.8 ps | +74.9 ps | |
+| hold, FF / SS | +6.4 / +31.4 ps | +5.3 / +21.5 ps | |
+| skew, SS / FF | 68.0 / 43.3 ps | 80.1 / 50.6 ps | |
+| insertion, SS / FF | 301.6 / 182.1 ps | 293.9 / 182.0 ps | |
+| SRAM offset, SS / FF | 24.1 / 10.8 ps | 20.0 / 13.7 ps | |
+| port register skew, SS | 28.0 ps | 38.2 ps | |
+| clock slew, TT | 31.3 ps | 40.8 ps | |
+| IR drop, VDD / VSS | 0.82% / 1.26% | 1.06% / 1.24% | |
+| utilization | 54.0% | 52.6% | |
+| total power with SRAMs, TT | 63.68 mW | 61.90 mW | |
+| clock gates (RTL's 84 and clones) | 471 | 364 | |
 
-Open: the full `make signoff` run of release 1.1 and `signoff run --release`
-on it, and the stalled-power goal, which needs a smaller tree above the
-gates whose clone nets pass the clock slew stop (signoff/pending).
+Both columns are sign-off's and the own checks' figures from the two
+release runs (runs/release-1.0.rst, runs/release-1.1.rst).
 
 ## Hand-off views
 
@@ -227,7 +239,7 @@ a sign-off.
 ## Use
 
     make place             # synthesis to detailed placement, databases in build/boundary_handler
-    make route gds         # clock tree, global and detailed route, ECO, GDS (about 45 minutes)
+    make route gds         # clock tree, global and detailed route, ECO, GDS (about 90 minutes)
     make views             # the hand-off views
     make signoff           # all of the above, the whole sign-off run and the own checks
     make check-floorplan   # the floorplan and scan check on the placed database
@@ -244,8 +256,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-A trial of `.ci/run` from a clean clone of commit 9181b61 with an empty
-HOME passed all 8 steps in 12 minutes on 3 cores.
+A trial of `.ci/run` from a clean clone of commit 269a432 (the flow of
+release 1.1 with its run records) and an empty HOME passed all 8 steps in
+about 9 minutes on 7 cores.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
 (default 8) pins the thread count of the flow and `ROUTE_CORES` (default 12)
