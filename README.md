@@ -91,15 +91,15 @@ run and ended with no markers.
 Open, and not among the targets:
 
 - The design review's rows on the clock tree (C1 to C27) are partly
-  answered; the rows give each one's state. C3 to C5, C8, C10, C12 to C15,
-  C18 and C21 to C25 are open, C9 and C23 in part.
+  answered; the rows give each one's state. C4, C5, C8, C10, C12 to C15,
+  C18, C22, C24 and C25 are open, and C3, C9, C21 and C23 in part.
 - Margins that release 1.1 gave up for power, each still inside its limit:
   hold at FF ends at +5.3 ps, at the flow's 5 ps margin; the port register
   skew is 38.2 ps against 50 ps; full-load standard-cell power is 26.73 mW
   against the 27.0 mW goal.
-- The tree stage's global route passes print about 1,000 EST-0026 warnings
-  (routes missing to pins of data nets) when they estimate again after
-  sizing. The clock slews that they read passed the global route stage's
+- The tree stage's global route passes print EST-0026 warnings (routes
+  missing to pins of data nets) up to the message limit of 1,000 when they
+  estimate again after sizing. The clock slews that they read passed the global route stage's
   own check in the release run, but the warnings were not traced.
 - The release 1.1 run took 111 minutes, against 62 for release 1.0: the
   tree stage's three global routes and a whole-die detailed route in the ECO
