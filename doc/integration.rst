@@ -153,8 +153,10 @@ effects below are those of the interface description, section *Resets*.
        across it is served once after it.
    * - ``cfg_rst_n``
      - low at 4 rising edges of ``cfg_clk`` and 2 of ``clk``
-     - both halves of the register port and ``cfg_ack``. A transfer in
-       progress is lost and a write must be repeated.
+     - both halves of the register port and ``cfg_ack``. A request that
+       the host lowers during it is lost. One that the host still holds
+       after it is served again as a new request, so a write can take
+       effect twice.
      - every core register, the pipeline and the SRAM contents
 
 The ready outputs are low at every edge at which the logic behind them is in

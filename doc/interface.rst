@@ -142,7 +142,8 @@ Result output
 cycle with ``out_valid`` high sends one group, whatever ``out_ready`` is. If
 ``out_ready`` is first sampled low at edge ``k``, at most three groups are
 sent at edges ``k`` and later (those at ``k``, ``k + 1`` and ``k + 2``), and
-none after that until ``out_ready`` is sampled high again.
+none after that up to and including the edge at which ``out_ready`` is next
+sampled high.
 
 At one group a cycle on both inputs, with ``out_ready`` high and the
 reference stream one line ahead, a line takes 256 cycles.
@@ -203,7 +204,9 @@ An address that is not listed reads 0 and ignores writes, without an error.
      - ``POSITION``
      - RO
      - 0
-     - bits 7:0 next group, bits 23:8 next line, of the pixel input
+     - bits 7:0 next group, bits 23:8 next line, to enter the window (a
+       group that a stall holds in the input register is not yet counted),
+       cleared at run set; after the last group, group 0 of line ``LINES``
    * - 0x006
      - ``LOSSES``
      - RO
@@ -261,6 +264,9 @@ The block is busy while ``run`` is set or any group remains in the pipeline.
    * - write ``PERIOD``, ``LINES``, ``RANGE``, ``CARE``, ``MATCH``
      - written, or refused with ``range`` if out of range
      - refused, sets ``busy_write``
+   * - write ``STATUS``, ``POSITION``, ``LOSSES`` or ``MAP``
+     - no effect
+     - no effect
    * - read ``MAP``
      - returns the entry
      - returns 0, sets ``read_busy``
@@ -300,14 +306,17 @@ beyond the lanes read 0. Each lane reads:
      - confidence class
 
 After a reset, or when the swath had a single line, a map that no line of the
-last swath wrote reads an unknown value.
+last swath wrote reads an unknown value, and after an abort until a swath ends
+without one, the readback is not specified.
 
 Resets
 ------
 
 Each reset is asserted from outside at any time and reaches only a
 synchronizer in its own domain. The synchronizers are scan flip-flops with
-synchronous assertion, so both clocks must run during reset.
+synchronous assertion, so both clocks must run during reset. Outside reset
+either clock may stop and restart. A register access then waits until both
+run.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +347,7 @@ takes place at the pixel or reference port while the core is in reset, and
 the readies stay low after it until the host sets ``run``.
 
 ``cfg_rst_n`` passes a two-stage synchronizer in each domain. The core half
-of the port (request synchronizer, acknowledge and held read data) is reset
+of the port (acknowledge and held read data) is reset
 from the ``clk`` copy, and never by ``rst_n``. The port reset must be twice as
 long as the core reset because ``cfg_ack`` falls only two edges after the
 reset is sampled. A reset of two edges would end while an acknowledge from
@@ -360,9 +369,11 @@ Register transfers across a reset
        the reset is served once after it, on the reset register values, and
        acknowledged. An access already performed is not repeated.
    * - ``cfg_rst_n`` during a transfer
-     - The transfer is lost. If ``cfg_rst_n`` is first sampled low at
+     - A request that the host lowers during the reset is lost. One that
+       it still holds after the reset is served again as a new request, so
+       a write can take effect twice. If ``cfg_rst_n`` is first sampled low at
        ``cfg_clk`` edge ``e``, ``cfg_ack`` is low after edge ``e + 2``. A
-       write may or may not have taken effect, and the host must
+       lowered write may or may not have taken effect, and the host must
        write again. After the reset, a new request is accepted once the
        synchronized acknowledge is low.
    * - both together

@@ -279,7 +279,8 @@ pixel input then discards groups until one arrives with ``pix_sol``. That
 group is group 0 of line 0, and from then on the block counts groups: each
 line is exactly 256 groups, and the swath exactly ``LINES`` lines. A
 ``pix_sol`` on any other group, or a line's first group without it, sets a
-sticky error bit, and the group is still taken in its counted place.
+sticky error bit as that group enters the window, one enabled edge after its
+transfer, and the group is still taken in its counted place.
 
 When the last group of the last line has been accepted, ``pix_ready``
 falls. The hardware clears the run bit as that group enters the window, one
@@ -383,7 +384,10 @@ stage is group 0 of a line whose reference buffer is not yet full.
 
 The clock gate of every stage opens when ``enable_q`` is set, during reset and
 during an abort, so that every gated register takes its reset value in both.
-The SRAM enables and the ready outputs stay low during reset and abort.
+The ready outputs and the pipeline's SRAM reads and writes stay low during
+reset and abort. A reference write already in the loader's write register, or
+a map readback accepted in the cycle before, can still take its SRAM in the
+first such cycle, and neither reaches a result.
 
 SRAM reads in flight
 ~~~~~~~~~~~~~~~~~~~~
