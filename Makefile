@@ -21,7 +21,7 @@ SETTINGS = SPEED_GRADE=$(SPEED_GRADE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HO
 
 export BUILD_DIR NUM_CORES FLOW_HOME DONT_USE_CELLS SPEED_GRADE
 
-.PHONY: all synth floorplan place check-floorplan image layout-image function early lanes12 ci clean FORCE
+.PHONY: all synth floorplan place check-floorplan image layout-image function early lanes12 fault-injection ci clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when the
@@ -143,15 +143,21 @@ early: $(BUILD_DIR)/3_3_detail_place.odb
 lanes12:
 	sh tests/lanes12.sh build/lanes12
 
-# The function checks and the 12-lane bench run beside the flow. Each step's verdict is
-# kept, so that one failure does not hide another.
-CI_STEPS = function lanes12 four-state check-floorplan early scan-shift vt-share utilization
+# the one-line faults of tests/injected_faults.toml, each of which its bench must catch
+fault-injection:
+	python3 tests/fault_injection.py build/fault_injection
+
+# The function checks, the 12-lane bench, the four-state run and fault injection run beside the
+# checks of the placed database. Each step's verdict is kept, so that one failure does not hide
+# another.
+CI_STEPS = function lanes12 four-state fault-injection check-floorplan early scan-shift vt-share utilization
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.rc
 	@( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.rc ) & \
 	( $(MAKE) --no-print-directory lanes12 > build/ci/lanes12.log 2>&1; echo $$? > build/ci/lanes12.rc; \
-	  $(MAKE) --no-print-directory four-state > build/ci/four-state.log 2>&1; echo $$? > build/ci/four-state.rc ) & \
+	  $(MAKE) --no-print-directory four-state > build/ci/four-state.log 2>&1; echo $$? > build/ci/four-state.rc; \
+	  $(MAKE) --no-print-directory fault-injection > build/ci/fault-injection.log 2>&1; echo $$? > build/ci/fault-injection.rc ) & \
 	( for step in check-floorplan early scan-shift vt-share utilization; do \
 	      $(MAKE) --no-print-directory $$step UTILIZATION_DB=$(BUILD_DIR)/3_3_detail_place.odb \
 	          > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc; \

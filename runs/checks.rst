@@ -94,6 +94,28 @@ RTL.
      - extracted views asked of a database with global routes only
      - ``52985 signal nets have no detailed route, so nothing can be
        extracted``, exit 1
+   * - fault injection
+     - a fault list naming the main bench (``boundary_handler_tb``) for the
+       ``enter`` fault of rtl/region_table.v line 77, and a second fault
+       placed at line 76, which reads otherwise
+     - all 11 runs ``BENCH PASS`` on the fault, ``fault 1
+       (rtl/region_table.v:77): NOT CAUGHT``, ``fault 2
+       (rtl/region_table.v:76): the line does not read ...; not applied``
+       and ``fault injection: FAIL, 2 faults``, exit 1
+   * - region table bench
+     - RTL with bit 19 of a ``MATCH`` write dropped from ``enter``
+       (rtl/region_table.v line 77, as ``make fault-injection`` applies it)
+     - ``BENCH FAIL: register 0x122 reads 0x0070087a, expected
+       0x0078087a``
+   * - region table bench, swath part alone
+     - the same RTL, with the bench's readback part removed in a scratch copy
+     - ``BENCH FAIL: result group 100 of line 1 differs from the model;
+       first at pixel 1600: mode 2, expected 3``
+   * - region table bench, modes against the specification
+     - a scratch copy of the bench whose right-only band of the long array
+       is one pixel short
+     - ``BENCH FAIL: model gives pixel 2407 of line 1 mode 2, the
+       specification 0``
 
 The testbench was run on a behavioural stand-in of the design with faults
 planted, and failed on each: a stall that sends a fourth group, one flipped

@@ -47,3 +47,8 @@ reason = "held by the requester from before the request until the acknowledge, a
 scheme = "qualified"
 from = ["u_register_port.read_hold"]
 reason = "held by the core while the acknowledge is high, and taken on the rising edge of the synchronized acknowledge"
+
+[[extra_bench]]
+top = "table_fields_tb"
+files = ["model/boundary_handler_model.v", "tests/table_fields_tb.sv"]
+plusargs = ["+seed=1"]

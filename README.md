@@ -81,7 +81,8 @@ is neither padded nor cut to meet the estimate.
 
 Closed: the specification and interface description, the reference model,
 the full-size RTL (frozen), the self-checking testbench with mutants and
-coverage, the bench at LANES = 12, constraints for both modes, the flow from
+coverage, the bench at LANES = 12, the region table bench and the fault
+injection run (both below), constraints for both modes, the flow from
 synthesis through scan, floorplan, grid, placement, clock tree, global and
 detailed route, ECO stage and GDS, the hand-off views with their own check,
 the integration notes, and every target above. `signoff/pending` is empty.
@@ -154,6 +155,34 @@ the bench allows:
   port reset of the minimum length (four `cfg_clk` edges) has cleared the
   request through the synchronizer before that, and a new request can rise
   only later.
+
+The region table bench, tests/table_fields_tb.sv (`table_fields_tb`), is
+an extra bench of the same top, named in signoff/boundary_handler_common.toml
+beside the locked main bench. It writes every field of every region table
+entry with random words, with `enter` and `exit` through all 16 values, and
+reads each register back against the reference model. Then it runs a
+two-line swath with `enter` at 12 in every entry: one array makes a run of
+10 matching groups, which never locks and stays die-to-die, and another a
+run of 30, which locks at its 12th group and is back-filled to its first.
+Every result group is compared with the model, and the model's modes of
+line 1 with the *Boundary handler specification* (*Effective lock*,
+*Classifier*). Sign-off's mutants and coverage checks run it with the main
+bench, but at a release they count the main bench alone, so the testbench
+figures in the table above are the main bench's. `make function` with it
+draws the same mutants and catches the same ones, 28 of 30 and 16 of 20.
+
+`make fault-injection`, a CI step, applies each one-line fault listed in
+tests/injected_faults.toml to a copy of the RTL and requires a run of the
+named bench to print `BENCH FAIL`; it first requires that bench to pass on
+the RTL as it is (tests/fault_injection.py). The one fault listed stores
+bits 18 to 16 of a `MATCH` write as `enter` and drops bit 19, so that an
+`enter` of 8 to 15 acts as 0 to 7. The main bench passes with it: its
+random regions draw `enter` from 1 to 6, it reads `MATCH` back only at its
+reset value and after a refused write, and its one swath with `enter` at 15
+has a run long enough that the lock, risen at the 7th group instead of the
+15th, is back-filled to the same map. The region table bench fails on the
+`MATCH` readback, and with the readback part taken out it still fails on
+the swath, at pixel 1600 of line 1 (mode 2 against the model's 3).
 
 ## Release 1.0
 
@@ -335,6 +364,7 @@ a sign-off.
     make function          # signoff: lock, design, bench, mutants and coverage
     make early             # signoff --early on the placed database, both grades
     make lanes12           # the testbench on the design built at LANES = 12
+    make fault-injection   # each listed one-line RTL fault must fail its bench
 
 The own checks of `make signoff` are `scan-shift`, `four-state`,
 `stalled-power` and `clock-tree` at each grade (`stalled-power-1g0`,
