@@ -37,3 +37,5 @@ speed-1 trial F,global_route (E with the SRAM pairs swapped; stopped: clock nets
 release-1.2 global route,global_route (commit 340acf8 at 1.2 GHz; 655 hold buffers at the tree stage and 1 at global route; tree skew 78.9 / 49.6 ps),-1.0,-2.9,9.3,0,not routed,12368 (design area),53
 release-1.2 sign-off 1.0 GHz,signoff (release-1.2 final database; 1 + 3 hold buffers at global route and ECO),168.7,0.0,5.3,0,0 router markers; DRC passed on 50 of 247 windows,6625,52.6
 release-1.2 sign-off 1.2 GHz,signoff (release-1.2 final database; the same layout),1.7,0.0,5.3,0,0 router markers; DRC passed on 50 of 247 windows,6625,52.6
+signoff-2 sign-off 1.0 GHz,signoff (commit b4b5294 from an empty build folder; the release 1.2 layout again),168.7,0.0,5.3,0,0 router markers; DRC passed on 50 of 247 windows,6625,52.6
+signoff-2 sign-off 1.2 GHz,signoff (the same layout),1.7,0.0,5.3,0,0 router markers; DRC passed on 50 of 247 windows,6625,52.6

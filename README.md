@@ -27,8 +27,12 @@ with all nine own checks passing. It ran on the build that `make signoff
 SIGNOFF_ARGS=--record` of commit 340acf8 made from a clean clone; that run
 passed both sign-off runs and failed one own check on a floating-point
 comparison in the check itself, which commit 27fcc81 mends without touching
-any stage's input (runs/release-1.2.rst). A `make signoff` of commit 27fcc81
-from an empty build folder has not been run. Releases 1.0 (commit 9181b61,
+any stage's input (runs/release-1.2.rst). `make signoff` of commit b4b5294,
+whose RTL, constraints and flow scripts are those of commit 27fcc81, from an
+empty build folder ended `SIGNOFF PASS` for both names (29 passed each) with
+all nine own checks passing, the same figures and a byte-identical layout
+picture (run signoff-2, 79 minutes); it was not run with `--release`.
+Releases 1.0 (commit 9181b61,
 runs/release-1.0.rst) and 1.1 (commit a5e22d5, runs/release-1.1.rst) stay
 buildable from their commits.
 
@@ -116,9 +120,10 @@ Open, and not among the targets:
   enable nets before the route avoided it in two runs (run speed-1 and the
   release 1.2 run), at the cost of routing 297 to 311 long nets again.
 - The release 1.2 layout was made by commit 340acf8 and signed off by
-  commit 27fcc81, whose only change is in the stalled-power check; a single
-  `make signoff` of commit 27fcc81 from an empty build folder has not been
-  run.
+  commit 27fcc81, whose only change is in the stalled-power check. A single
+  `make signoff` from an empty build folder has been run of commit b4b5294
+  (run signoff-2), which has the same RTL, constraints and flow, but not of
+  commit 27fcc81 itself, and not with `--release`.
 - The port registers' offset from the mean is not printed in the latency
   histogram (review row C5).
 - Capture and ATPG patterns have not been made.
@@ -376,9 +381,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-A trial of `.ci/run` from a clean clone of commit 340acf8 (the flow of
-release 1.2) and an empty HOME passed all 8 steps in about 10 minutes on a
-machine busy with other runs.
+A trial of `.ci/run` from a clean clone of commit b4b5294 (the flow of
+release 1.2 with the region table bench and fault injection) and an empty
+HOME passed all 9 steps in 7 minutes.
 
 Stages are redone when the content of their inputs changes. `NUM_CORES`
 (default 8) pins the thread count of the flow and `ROUTE_CORES` (default 12)
